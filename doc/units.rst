@@ -76,11 +76,21 @@ Signal               Direction  Function
 ``train_toggle``     core->rx   toggles to start training (link start)
 ``slip_manual``      core->rx   static; train with the stored slips
 ``slip_stored``      core->rx   64 bits, static while ``slip_toggle`` settles
-``slip_toggle``      core->rx   toggles to take ``slip_stored``
+``offset_stored``    core->rx   1 bit, boundary on a falling-edge UI, static
+                                likewise
+``slip_toggle``      core->rx   toggles to apply ``slip_stored`` and
+                                ``offset_stored`` at once, without training
 ``phase_toggle``     core->rx   toggles to move the boundary by one rx cycle
 ``trained``          rx->core   level, the receiver is trained
 ``slip_active``      rx->core   64 bits, static while ``trained`` is high
+``offset_active``    rx->core   1 bit, static likewise
 ===================  =========  ==============================================
+
+The core side keeps the last trained ``slip_active`` and ``offset_active``.
+After a receive reset it sends them back with ``slip_toggle``, and
+``rx_link`` then searches the two ``rx_clk`` phases with ``phase_toggle``.
+SLIP_MANUAL makes a link start apply the SLIP registers in the same way
+instead of training on the TS pattern.
 
 2.3 Transmit slot
 -----------------
