@@ -1,0 +1,174 @@
+=============================================================================
+Integration notes
+=============================================================================
+
+1 Design
+========
+
+``cube_router`` joins two host ports of the host fabric to four links of
+stacked DRAM cubes, each through its own PHY. It is delivered as one hard
+block with four ``cube_link`` partitions inside, on ASAP7 at 1.0667 GHz. The
+ports and registers are specified in the Interface document and the link
+rules in the Link protocol document. This document states what the block
+needs from the chip around it.
+
+2 Link PHYs
+===========
+
+Each link PHY sits north of the block, above its own partition, and connects
+to the pins in its own lane order (Specification, section 2.2). The block
+expects the following of each PHY at the block's pins.
+
+=======================  =====================================================
+Item                     Requirement
+=======================  =====================================================
+``rx_clk{k}``            forwarded, center-aligned, 1.0667 GHz within
+                         +/-100 ppm, running whenever the core is reset
+``rx_data{k}``           valid from 200 ps before to 200 ps after each
+                         ``rx_clk{k}`` edge; lanes may differ by up to 3 UI,
+                         which training removes
+``rx_rst_n{k}``          asynchronous, low for at least 16 ``rx_clk{k}``
+                         cycles, with ``core_clk`` running
+``tx_data{k}``           edge-aligned with ``tx_clk{k}``, each lane within
+                         35 ps of it at both corners; any centering for the
+                         cube's receiver is the PHY's
+drive and load           inputs driven as by ``BUFx4_ASAP7_75t_R``, outputs
+                         loaded with at most 5 fF
+=======================  =====================================================
+
+During a core reset ``tx_clk{k}`` and ``tx_data{k}`` are held low, so the
+PHY and the cube must accept a stopped forwarded clock. After the reset the
+link sends the training pattern, and the cube retrains (Link protocol,
+section 4.2). A receive reset does not stop the transmit side.
+
+3 Host fabric
+=============
+
+The host ports are valid/ready channels on ``core_clk`` with 420 ps of input
+delay and 375 ps of output delay, against the mean arrival of ``core_clk`` at
+the block's flops. That arrival is at most 595 ps after the ``core_clk`` pin,
+and the fabric's own tree must be balanced to it. Port 0 has its pins under
+the west half of the south edge and port 1 under the east half.
+
+The fabric must keep these rules:
+
+- A host tag is reused only after its response has been taken.
+- Responses come back in any order, and a host port can be kept waiting by
+  ``req_ready`` while a link is down, out of tags or out of tokens.
+- Requests outstanding at a core reset get no response. The fabric must be
+  reset with the block, or drop those tags itself.
+- Requests to a cube whose route is not valid are discarded and counted, with
+  no response.
+
+4 Clocks and resets
+===================
+
+The clocks that the block needs are listed below.
+
+=================  ===========  =================================================
+Clock              Frequency    Notes
+=================  ===========  =================================================
+``core_clk``       1.0667 GHz   from the chip PLL, pin at the middle of the
+                                south edge
+``rx_clk{k}``      1.0667 GHz   from each PHY, asynchronous to the rest
+``cfg_clk``        100 MHz      from board management, asynchronous
+``scan_clk``       100 MHz      from the test pins, used only with ``scan_mode``
+=================  ===========  =================================================
+
+Each reset pin is asynchronous, low active and released through the block's
+own synchronizers, so it needs no timing at the chip level. The resets may be
+released in any order. The sequence below starts the block from power-up.
+
+1. Start ``core_clk``, ``cfg_clk`` and the four ``rx_clk`` with all resets
+   low.
+2. Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles with every
+   ``rx_clk`` running, each ``rx_rst_n{k}`` for 16 ``rx_clk{k}`` cycles and
+   ``cfg_rst_n`` for 8 ``cfg_clk`` cycles.
+3. Release the resets. Each link then starts on its own (section 5).
+
+If an ``rx_clk`` is stopped during a core reset, that link must be given a
+receive reset after its clock runs again and before it is used.
+
+5 Link restart after a core reset
+=================================
+
+A core reset clears the tags, routes, link registers, link layers and receive
+buffers. Every link then starts as in the Link protocol, section 4.2. The
+transmitter sends the training pattern until its receiver is trained, then
+NULL packets, and the link is up once a NULL packet has been taken with a
+good CRC. A cube that sees the training pattern after its link was up
+discards every request, response and token of that link and trains again, so
+nothing from before the reset can answer a new request. A response that
+still arrives with a tag index not in use is discarded and counted in
+RESPONSE_ERRORS.
+
+Until a link is up, host requests to it wait with ``req_ready`` low. The top
+STATUS register shows which links are up (bits 3:0).
+
+A link is started again by a write of RETRAIN. Because the cube then discards
+all requests of that link, RETRAIN must only be written while the link has
+no request outstanding. Otherwise the tags of those requests are never
+released.
+
+6 Register programming order
+============================
+
+The register port uses a four-phase handshake on ``cfg_clk``, and the map is
+given in the Interface document, section 3. After the resets the block is
+brought into use in this order:
+
+1. Read ID and check 0x43520001.
+2. For each link whose first cube has an input buffer other than 16 flits,
+   write TOKEN_POOL with its size.
+3. For each link that is to use fixed slips, write SLIP0 and SLIP1 and set
+   SLIP_MANUAL in CTRL.
+4. For each link changed in steps 2 or 3, write CTRL with RETRAIN set,
+   keeping SLIP_MANUAL as required. No host traffic may be sent to that link
+   before this.
+5. Wait until the top STATUS shows every link up.
+6. Write ROUTE for every cube ID whose link differs from the reset map, in
+   which cube ID ``c`` goes to link ``c / 8``.
+7. Clear STATUS bits 8 and 9 by writing ones, and start host traffic.
+
+A route written during traffic applies to requests looked up after its
+acknowledge, so requests of one host to one cube may then be reordered. The
+error counters and the per-link CRC_ERRORS, SEQ_ERRORS and REPLAYS counters
+stop at their largest value and are cleared only by a core reset.
+
+7 Test
+======
+
+``scan_mode`` is static and selects ``scan_clk`` at every clock root. In the
+shift mode ``scan_en`` shifts the 20 chains (``scan_in[19:0]`` to
+``scan_out[19:0]``) and opens every clock gate, and the reset synchronizers
+hold their outputs inactive. Constraints are delivered for both modes.
+
+8 Hand-off views
+================
+
+The views below are built from the repository by ``make``.
+
+=====================  ======================================================
+View                   Contents
+=====================  ======================================================
+GDS                    the merged layout of the top and its partitions
+LEF                    the block abstract, with pins, obstructions on M1 to
+                       M7 and the power straps on M8 and M9
+Liberty                the timing model at SS, TT and FF
+netlist                the final Verilog netlist of both levels
+SPEF                   the extracted parasitics
+SDC                    the constraints of the ``func`` and ``shift`` modes
+per-lane report        tx skew and rx setup and hold margin of all 128 lanes
+                       at SS and FF, from flat timing
+=====================  ======================================================
+
+The chip connects power to the block's M9 straps. The static drop inside the
+block is held to 3% of VDD, so the chip's grid must deliver its own share
+beyond that.
+
+Figures that rest on the SRAM macros are estimates, because their Liberty is
+typical-only. The transmit window is signed in flat timing and given in the
+per-lane report. The Liberty model lumps the partition's clock path into
+each output arc and cannot reproduce it, so the chip's timing must not re-time
+the ``tx_data`` ports against ``tx_clk``. The views are written from
+constraints without ``set_driving_cell``.
