@@ -41,7 +41,8 @@ Command    Code    Flits   Sequenced   Use
 NULL       0x00    1       no          idle slot, carries the token total and
                                        return pointer
 IRTRY      0x03    1       no          retry request
-TS         --      1       no          training pattern, section 4
+TS         (0x3F)  1       no          training pattern, section 4; TS_A's
+                                       low bits read as 0x3F
 RD         0x30    1       yes         read request, 16 bytes
 WR         0x08    2       yes         write request, 16 bytes
 RD_RS      0x38    2       yes         read response with 16 bytes

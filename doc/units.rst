@@ -89,8 +89,8 @@ Signal               Direction  Function
 The core side keeps the last trained ``slip_active`` and ``offset_active``.
 After a receive reset it sends them back with ``slip_toggle``, and
 ``rx_link`` then searches the two ``rx_clk`` phases with ``phase_toggle``.
-SLIP_MANUAL makes a link start apply the SLIP registers in the same way
-instead of training on the TS pattern.
+With SLIP_MANUAL set, a link start takes the SLIP registers as the slips
+and still finds the boundary from the TS pattern.
 
 2.3 Transmit slot
 -----------------

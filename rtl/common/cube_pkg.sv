@@ -24,7 +24,7 @@ package cube_pkg;
   // ---------------------------------------------------------------------------
   localparam logic [5:0] CMD_NULL  = 6'h00;
   localparam logic [5:0] CMD_IRTRY = 6'h03;
-  localparam logic [5:0] CMD_TS    = 6'h3c;
+  localparam logic [5:0] CMD_TS    = 6'h3f;
   localparam logic [5:0] CMD_RD    = 6'h30;
   localparam logic [5:0] CMD_WR    = 6'h08;
   localparam logic [5:0] CMD_RD_RS = 6'h38;
@@ -60,8 +60,8 @@ package cube_pkg;
   localparam logic [31:0] CRC_POLY = 32'h04c1_1db7;
   localparam logic [31:0] CRC_INIT = 32'hffff_ffff;
 
-  function automatic logic [31:0] crc_flit(input logic [31:0] crc_in,
-                                           input logic [FLIT_BITS-1:0] flit);
+  function automatic logic [31:0] crc_serial(input logic [31:0] crc_in,
+                                             input logic [FLIT_BITS-1:0] flit);
     logic [31:0] crc;
     crc = crc_in;
     for (int i = 0; i < FLIT_BITS; i++) begin
@@ -70,6 +70,42 @@ package cube_pkg;
       else
         crc = {crc[30:0], 1'b0};
     end
+    return crc;
+  endfunction
+
+  // The CRC is linear in the old value and the flit, so each result bit is
+  // the parity of fixed masks. Written as masked reductions, synthesis builds
+  // balanced XOR trees instead of the 128-deep chain of the serial form.
+  function automatic logic [31:0][FLIT_BITS-1:0] crc_data_masks();
+    logic [31:0][FLIT_BITS-1:0] masks;
+    logic [31:0]                column;
+    for (int i = 0; i < FLIT_BITS; i++) begin
+      column = crc_serial(32'd0, FLIT_BITS'(1) << i);
+      for (int bit_index = 0; bit_index < 32; bit_index++)
+        masks[bit_index][i] = column[bit_index];
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [31:0][31:0] crc_state_masks();
+    logic [31:0][31:0] masks;
+    logic [31:0]       column;
+    for (int i = 0; i < 32; i++) begin
+      column = crc_serial(32'd1 << i, '0);
+      for (int bit_index = 0; bit_index < 32; bit_index++)
+        masks[bit_index][i] = column[bit_index];
+    end
+    return masks;
+  endfunction
+
+  localparam logic [31:0][FLIT_BITS-1:0] CRC_DATA_MASKS  = crc_data_masks();
+  localparam logic [31:0][31:0]          CRC_STATE_MASKS = crc_state_masks();
+
+  function automatic logic [31:0] crc_flit(input logic [31:0] crc_in,
+                                           input logic [FLIT_BITS-1:0] flit);
+    logic [31:0] crc;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      crc[bit_index] = ^(flit & CRC_DATA_MASKS[bit_index]) ^ ^(crc_in & CRC_STATE_MASKS[bit_index]);
     return crc;
   endfunction
 
