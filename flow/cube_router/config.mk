@@ -1,0 +1,61 @@
+# =============================================================================
+# config.mk : flow settings of the cube_router top
+# =============================================================================
+
+FLOW_ROOT       := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_BUILD     ?= $(FLOW_ROOT)/build/flow/cube_router
+LINK_BUILD      ?= $(FLOW_ROOT)/build/flow/cube_link
+FLOW_SCRIPTS    := $(FLOW_ROOT)/flow/scripts
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+export DESIGN_NAME          = cube_router
+export DESIGN_NICKNAME      = cube_router
+export PLATFORM             = asap7
+export SYNTH_NETLIST_FILES  = $(LEVEL_BUILD)/synth.v
+export SDC_FILE            ?= $(FLOW_ROOT)/constraints/cube_router_func.sdc
+
+# -----------------------------------------------------------------------------
+# Libraries, macros and corners
+# -----------------------------------------------------------------------------
+# The SRAMs have a typical view only, which stands in at both corners.
+export ASAP7_USE_VT         = LVT RVT SLVT
+export CORNER               = WC
+export CORNERS              = slow fast
+MACRO_LIBS                  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LINK_BUILD)/cube_link_slow.lib
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LINK_BUILD)/cube_link_fast.lib
+export ADDITIONAL_LIBS      = $(MACRO_LIBS) $(LINK_BUILD)/cube_link_slow.lib
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                              $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                              $(LINK_BUILD)/cube_link.lef
+
+override DONT_USE_CELLS     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
+export DONT_USE_CELLS
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+export PLAN_LINK_AREA_FILE  = $(LINK_BUILD)/synth_area.txt
+export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/io_pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO     = 2.16 2.16
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 2.16
+export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY        = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SKIP_REPORT_METRICS  = 1
+export HOLD_SLACK_MARGIN    = 15

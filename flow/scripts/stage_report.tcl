@@ -1,0 +1,74 @@
+# =============================================================================
+# stage_report.tcl : DEF, timing, utilization and cell counts of a stage
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_STAGE).odb $::env(REPORT_SDC)
+
+set out_dir $::env(REPORT_DIR)
+set name    $::env(REPORT_NAME)
+set block   [ord::get_db_block]
+set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
+
+write_def $out_dir/$name.def
+
+# -----------------------------------------------------------------------------
+# Timing at the slow corner
+# -----------------------------------------------------------------------------
+set placed 1
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    set placed 0
+    break
+  }
+}
+if {$placed} {
+  estimate_parasitics -placement
+}
+
+set timing [open $out_dir/${name}_timing.rpt w]
+puts $timing "parasitics [expr {$placed ? {placement estimate} : {none}}]"
+close $timing
+report_worst_slack -max >> $out_dir/${name}_timing.rpt
+report_tns -max >> $out_dir/${name}_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  >> $out_dir/${name}_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Utilization and cells
+# -----------------------------------------------------------------------------
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set die  [$block getDieArea]
+
+set cell_area  0.0
+set block_area 0.0
+set counts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master getType] eq "BLOCK"} {
+    set block_area [expr {$block_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  set kind [$master getName]
+  regsub {x[0-9p]+(DC)?_ASAP7_75t_.*$|_ASAP7_75t_.*$} $kind {} kind
+  dict incr counts $kind
+}
+
+set utilization [open $out_dir/${name}_util.rpt w]
+puts $utilization [format "die_um          %.3f x %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $utilization [format "core_um         %.3f x %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts $utilization [format "core_area_um2   %.1f" $core_area]
+puts $utilization [format "cell_area_um2   %.1f" $cell_area]
+puts $utilization [format "block_area_um2  %.1f" $block_area]
+puts $utilization [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $block_area) / $core_area}]]
+puts $utilization [format "instances       %d" [llength [$block getInsts]]]
+close $utilization
+
+set cells [open $out_dir/${name}_cells.rpt w]
+foreach kind [lsort [dict keys $counts]] {
+  puts $cells [format "%-16s %7d" $kind [dict get $counts $kind]]
+}
+close $cells
