@@ -1,0 +1,88 @@
+# =============================================================================
+# cube_router.toml : sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/cube_router.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/cube_router/synth.v"
+def   = "build/flow/cube_router/final.def"
+gds   = "build/flow/cube_router/final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/cube_router_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cube_router_shift.sdc"]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+# In functional mode the chain ends carry no data, and get half a period on
+# core_clk outside.
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.46875]
+output_ns = [0.0, 0.46875]
+
+# The tester drives and samples every port on scan_clk
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "cube_link"
+lef  = "build/flow/cube_link/cube_link.lef"
+gds  = "build/flow/cube_link/final.gds"
+
+[macro.lib]
+slow    = "build/flow/cube_link/cube_link_slow.lib"
+typical = "build/flow/cube_link/cube_link_typical.lib"
+fast    = "build/flow/cube_link/cube_link_fast.lib"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "raw asynchronous reset pins, each released through a reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*register_port*request_level*", "*register_port*ack_level*", "*register_port*hold*"]
+reason = "register port levels, and the address and data that they announce, each bit through cdc_sync with the data loaded a cycle before its level moves"
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched during placement, and functional mode holds scan_en at 0"
