@@ -39,7 +39,9 @@ foreach box $boxes {
 read_rtl {*}$read_options {*}$rtl_files
 link_design $top
 
-read_sdc $sdc_file
+# The SDC sources the sign-off helper for port budgets at the mean clock
+# arrival, which lives outside the constraints folder.
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates held open in some modes would otherwise be folded away.
 set gates [get_cells -hierarchical * -filter {ref_name =~ ICG*}]
