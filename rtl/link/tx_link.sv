@@ -228,8 +228,10 @@ module tx_link
   assign count_after     = queue_count
                          + ((header_ready || tail_expected) ? 3'd1 : 3'd0)
                          - (queue_pop ? 3'd1 : 3'd0);
-  assign tokens_after    = tokens + {1'b0, credit} - {4'd0, taken_held} - (may_take_header ? 6'd2 : 6'd0);
-  assign used_after      = rb_used + {8'd0, rb_written} - (ack_good ? {1'b0, ack_step} : 9'd0);
+  // Credits and acknowledgments of this cycle are left out, which only
+  // delays readiness by a cycle and keeps the comparison off their adders.
+  assign tokens_after    = tokens - {4'd0, taken_held} - (may_take_header ? 6'd2 : 6'd0);
+  assign used_after      = rb_used + {8'd0, rb_written};
 
   always_ff @(posedge clk) begin
     if (reset || link_start) begin
