@@ -90,8 +90,10 @@ Port                     Dir    Width  Function
 ``scan_out``             out    4      chain outputs
 =======================  =====  =====  ======================================
 
-``reg_ack`` follows ``reg_req`` after 1 to 4 cycles, and ``reg_req`` is not
-raised again before it. The retry buffer is read one cycle after ``rb_ce``
+``reg_ack`` follows ``reg_req`` after 1 to 4 cycles (2 in this design), and
+``reg_req`` is not raised again before it. The partition holds two response
+flits at its ``rsp`` outputs, so ``rsp_valid`` and ``rsp_flit`` come from
+flops and ``rsp_ready`` may arrive late in the cycle. The retry buffer is read one cycle after ``rb_ce``
 with ``rb_we`` low, and ``rb_rdata`` holds its value until the next read.
 
 2 Host ports
@@ -210,7 +212,8 @@ Offset  Name         Access  Reset    Function
 0x04    STATUS       RO      0        bit 0 link up; bit 1 receiver trained;
                                       bit 2 drop state; bit 3 replay active
 0x08    TOKEN_POOL   RW      16       bits 4:0 size of the cube's input buffer
-                                      in flits, taken at each link start
+                                      in flits (2 to 31), taken at each link
+                                      start
 0x0C    TOKENS       RO      --       bits 5:0 tokens in the pool; bits 11:8
                                       receive buffer entries in use
 0x10    CRC_ERRORS   RO      0        packets received with a bad CRC

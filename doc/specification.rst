@@ -612,8 +612,25 @@ Item                            Cells
 whole block                     103,000 (4 x 22,000 + 15,000)
 ==============================  ===========
 
-The figures of the first synthesis, and the depth chosen there, are recorded
-in the run records.
+The first synthesis at SS gave the figures below. The first partition
+netlist, at depth 12, counted 23,690 cells, because the CRC had been written
+in its serial form and mapped as a 50-deep XOR chain. Written as parity
+trees it counted 18,337. Depth 15 is the value in range nearest the
+partition's estimate, and it covers the loop of section 6.3, so it was
+chosen.
+
+==============================  ===========  ===========
+Item                            Estimate     Synthesis
+==============================  ===========  ===========
+``cube_link``, each (depth 15)  22,000       19,886
+``cube_router`` own logic       15,000       20,676
+whole block                     103,000      100,220
+==============================  ===========  ===========
+
+The top's own logic is larger than its estimate because of the short flit
+queues that keep every ready signal on a flop (about 1,800 flops). The
+counts after placement, with scan flops and repair buffers, are in the run
+records.
 
 8 Verification
 ==============

@@ -138,17 +138,7 @@ module tx_link
   logic [4:0] last_credited;
   logic [4:0] credit;
   logic [1:0] taken;
-  logic [1:0] taken_held;
 
-  // Tokens of a header taken in this cycle are spent from the pool one cycle
-  // later, to keep the request inputs off the pool's adder.
-  always_ff @(posedge clk) begin
-    if (reset || link_start) begin
-      taken_held <= 2'd0;
-    end else begin
-      taken_held <= taken;
-    end
-  end
   logic [7:0] last_acked;
   logic [7:0] ack_step;
   logic       ack_good;
@@ -171,7 +161,7 @@ module tx_link
     if (reset || link_start) begin
       tokens <= {1'b0, token_pool_size};
     end else begin
-      tokens <= tokens + {1'b0, credit} - {4'd0, taken_held};
+      tokens <= tokens + {1'b0, credit} - {4'd0, taken};
     end
   end
 
@@ -195,7 +185,7 @@ module tx_link
   // Request queue
   // ===========================================================================
   // Four flits hold the packet being sent and the next one, so a host can
-  // keep the link busy. Tokens and retry-buffer room are taken for the whole
+  // keep the link busy. Retry-buffer room is taken for the whole
   // packet when its header is accepted.
   logic [127:0] queue [4];
   logic [1:0]   queue_write_index;
@@ -204,7 +194,6 @@ module tx_link
   logic         tail_expected;
   logic         tail_discard;
   logic         request_two;
-  logic [1:0]   request_need;
   logic         header_ready;
   logic         take_header;
   logic         take_tail;
@@ -213,25 +202,18 @@ module tx_link
   logic         replay_pending;
 
   assign request_two  = req_flit[HDR_LNG_LSB +: 2] == 2'd2;
-  assign request_need = request_two ? 2'd2 : 2'd1;
 
   // Ready comes from a flop, so the top never waits on a path through the
   // partition. It is worked out for a two-flit packet, taking the worst for
   // a flit that may be taken in this cycle, so no request input reaches it.
-  // This is why TOKEN_POOL must be at least 2.
+  // Acknowledgments of this cycle are left out, which only delays it.
   logic [2:0] count_after;
-  logic [5:0] tokens_after;
   logic [8:0] used_after;
-  logic       may_take_header;
 
-  assign may_take_header = header_ready && !tail_expected;
-  assign count_after     = queue_count
-                         + ((header_ready || tail_expected) ? 3'd1 : 3'd0)
-                         - (queue_pop ? 3'd1 : 3'd0);
-  // Credits and acknowledgments of this cycle are left out, which only
-  // delays readiness by a cycle and keeps the comparison off their adders.
-  assign tokens_after    = tokens - {4'd0, taken_held} - (may_take_header ? 6'd2 : 6'd0);
-  assign used_after      = rb_used + {8'd0, rb_written};
+  assign count_after = queue_count
+                     + ((header_ready || tail_expected) ? 3'd1 : 3'd0)
+                     - (queue_pop ? 3'd1 : 3'd0);
+  assign used_after  = rb_used + {8'd0, rb_written};
 
   always_ff @(posedge clk) begin
     if (reset || link_start) begin
@@ -241,8 +223,6 @@ module tx_link
                    && !replay_active
                    && !replay_pending
                    && (count_after <= 3'd2)
-                   && !tokens_after[5]
-                   && (tokens_after >= 6'd2)
                    && (used_after + {6'd0, count_after} + 9'd2 <= 9'd256);
     end
   end
@@ -250,7 +230,6 @@ module tx_link
   assign req_ready   = tail_expected || header_ready;
   assign take_header = req_valid && !tail_expected && header_ready;
   assign take_tail   = req_valid && tail_expected;
-  assign taken       = take_header ? request_need : 2'd0;
   assign queue_push  = (take_header || (take_tail && !tail_discard)) && !link_start;
 
   always_ff @(posedge clk) begin
@@ -345,6 +324,13 @@ module tx_link
   assign queue_head         = queue[queue_read_index];
   assign queue_head_two     = queue_head[HDR_LNG_LSB +: 2] == 2'd2;
   assign queue_packet_ready = queue_head_two ? (queue_count >= 3'd2) : (queue_count != 3'd0);
+
+  // Tokens are spent as a packet's header is sent, so a read can use the
+  // last token of the pool.
+  logic head_tokens;
+
+  assign head_tokens = queue_head_two ? (tokens >= 6'd2) : (tokens != 6'd0);
+  assign taken       = (select_cycle && send_request && !packet_open) ? (queue_head_two ? 2'd2 : 2'd1) : 2'd0;
   assign read_this_cycle    = rb_ce && !rb_we;
 
   assign replay_start   = select_cycle && link_up && replay_pending && !packet_open;
@@ -368,7 +354,7 @@ module tx_link
       send_replay = 1'b1;
     end else if (link_up && irtry_pending) begin
       send_irtry = 1'b1;
-    end else if (link_up && !replay_running && !replay_start && !replay_pending && queue_packet_ready) begin
+    end else if (link_up && !replay_running && !replay_start && !replay_pending && queue_packet_ready && head_tokens) begin
       send_request = 1'b1;
     end
   end

@@ -146,13 +146,15 @@ module host_request
   // Crossbar queue
   // ---------------------------------------------------------------------------
   // A WR header is offered only once its data flit sits behind it, so the
-  // crossbar can pass the packet in two consecutive grants.
+  // crossbar can pass the packet in two consecutive grants. The third slot
+  // takes the next flit while a WR waits for its grant, which keeps the port
+  // at one flit a cycle.
   logic [130:0] head_data;
-  logic [1:0]   head_occupied;
+  logic [2:0]   head_occupied;
 
   flit_queue #(
     .WIDTH (131),
-    .DEPTH (2)
+    .DEPTH (3)
   ) u_queue (
     .clk        (clk),
     .reset      (reset),

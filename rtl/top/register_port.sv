@@ -228,7 +228,24 @@ module register_port (
   logic [31:0] top_rdata;
   logic [31:0] status_word;
 
-  assign start = core_state == CORE_IDLE && request_seen && !ack_level;
+  // The partitions leave a core reset two cycles after this logic, through
+  // the registered core_reset and their own reset flop. A link access is
+  // therefore held off until they are out of reset, or its reg_req would be
+  // lost and the access would wait for ever.
+  logic [2:0] settle_count;
+  logic       settled;
+
+  assign settled = settle_count == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_count <= 3'd0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 3'd1;
+    end
+  end
+
+  assign start = core_state == CORE_IDLE && request_seen && !ack_level && settled;
 
   assign clear_request_flag  = start && status_write && access_wdata[8];
   assign clear_response_flag = start && status_write && access_wdata[9];
