@@ -1,0 +1,1127 @@
+// =============================================================================
+// cube_router_tb.sv : self-checking testbench of cube_router
+// =============================================================================
+`timescale 1ns/1ps
+
+module cube_router_tb;
+  import cube_ref_pkg::*;
+
+  // ===========================================================================
+  // Design and agents
+  // ===========================================================================
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         cfg_clk;
+  logic         cfg_rst_n;
+  logic         scan_clk;
+  logic [3:0]   rx_rst_n;
+  wire  [3:0]   rx_clk;
+  wire  [31:0]  rx_data [4];
+  wire  [3:0]   tx_clk;
+  wire  [31:0]  tx_data [4];
+
+  wire          host0_req_valid;
+  wire  [127:0] host0_req_flit;
+  wire          host0_req_ready;
+  wire          host0_rsp_valid;
+  wire  [127:0] host0_rsp_flit;
+  wire          host0_rsp_ready;
+  wire          host1_req_valid;
+  wire  [127:0] host1_req_flit;
+  wire          host1_req_ready;
+  wire          host1_rsp_valid;
+  wire  [127:0] host1_rsp_flit;
+  wire          host1_rsp_ready;
+
+  logic         csr_req;
+  logic         csr_write;
+  logic [11:0]  csr_addr;
+  logic [31:0]  csr_wdata;
+  wire          csr_ack;
+  wire  [31:0]  csr_rdata;
+  wire  [19:0]  scan_out;
+
+  cube_router dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rx_clk0         (rx_clk[0]),
+    .rx_data0        (rx_data[0]),
+    .rx_rst_n0       (rx_rst_n[0]),
+    .tx_clk0         (tx_clk[0]),
+    .tx_data0        (tx_data[0]),
+    .rx_clk1         (rx_clk[1]),
+    .rx_data1        (rx_data[1]),
+    .rx_rst_n1       (rx_rst_n[1]),
+    .tx_clk1         (tx_clk[1]),
+    .tx_data1        (tx_data[1]),
+    .rx_clk2         (rx_clk[2]),
+    .rx_data2        (rx_data[2]),
+    .rx_rst_n2       (rx_rst_n[2]),
+    .tx_clk2         (tx_clk[2]),
+    .tx_data2        (tx_data[2]),
+    .rx_clk3         (rx_clk[3]),
+    .rx_data3        (rx_data[3]),
+    .rx_rst_n3       (rx_rst_n[3]),
+    .tx_clk3         (tx_clk[3]),
+    .tx_data3        (tx_data[3]),
+    .host0_req_valid (host0_req_valid),
+    .host0_req_flit  (host0_req_flit),
+    .host0_req_ready (host0_req_ready),
+    .host0_rsp_valid (host0_rsp_valid),
+    .host0_rsp_flit  (host0_rsp_flit),
+    .host0_rsp_ready (host0_rsp_ready),
+    .host1_req_valid (host1_req_valid),
+    .host1_req_flit  (host1_req_flit),
+    .host1_req_ready (host1_req_ready),
+    .host1_rsp_valid (host1_rsp_valid),
+    .host1_rsp_flit  (host1_rsp_flit),
+    .host1_rsp_ready (host1_rsp_ready),
+    .cfg_clk         (cfg_clk),
+    .cfg_rst_n       (cfg_rst_n),
+    .csr_req         (csr_req),
+    .csr_write       (csr_write),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata),
+    .scan_clk        (scan_clk),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (20'b0),
+    .scan_out        (scan_out)
+  );
+
+  cube_model #(.LINK(0)) u_cube0 (.rx_clk(rx_clk[0]), .rx_data(rx_data[0]), .tx_clk(tx_clk[0]),
+                                  .tx_data(tx_data[0]), .rx_rst_n(rx_rst_n[0]));
+  cube_model #(.LINK(1)) u_cube1 (.rx_clk(rx_clk[1]), .rx_data(rx_data[1]), .tx_clk(tx_clk[1]),
+                                  .tx_data(tx_data[1]), .rx_rst_n(rx_rst_n[1]));
+  cube_model #(.LINK(2)) u_cube2 (.rx_clk(rx_clk[2]), .rx_data(rx_data[2]), .tx_clk(tx_clk[2]),
+                                  .tx_data(tx_data[2]), .rx_rst_n(rx_rst_n[2]));
+  cube_model #(.LINK(3)) u_cube3 (.rx_clk(rx_clk[3]), .rx_data(rx_data[3]), .tx_clk(tx_clk[3]),
+                                  .tx_data(tx_data[3]), .rx_rst_n(rx_rst_n[3]));
+
+  host_agent #(.HOST(0)) u_host0 (
+    .core_clk  (core_clk),
+    .req_valid (host0_req_valid),
+    .req_flit  (host0_req_flit),
+    .req_ready (host0_req_ready),
+    .rsp_valid (host0_rsp_valid),
+    .rsp_flit  (host0_rsp_flit),
+    .rsp_ready (host0_rsp_ready)
+  );
+
+  host_agent #(.HOST(1)) u_host1 (
+    .core_clk  (core_clk),
+    .req_valid (host1_req_valid),
+    .req_flit  (host1_req_flit),
+    .req_ready (host1_req_ready),
+    .rsp_valid (host1_rsp_valid),
+    .rsp_flit  (host1_rsp_flit),
+    .rsp_ready (host1_rsp_ready)
+  );
+
+  // ===========================================================================
+  // Register addresses
+  // ===========================================================================
+  localparam bit [11:0] ID              = 12'h000;
+  localparam bit [11:0] STATUS          = 12'h004;
+  localparam bit [11:0] REQUEST_ERRORS  = 12'h008;
+  localparam bit [11:0] RESPONSE_ERRORS = 12'h00c;
+  localparam bit [11:0] ROUTE           = 12'h100;
+
+  localparam bit [7:0] LINK_CTRL        = 8'h00;
+  localparam bit [7:0] LINK_STATUS      = 8'h04;
+  localparam bit [7:0] LINK_TOKEN_POOL  = 8'h08;
+  localparam bit [7:0] LINK_TOKENS      = 8'h0c;
+  localparam bit [7:0] LINK_CRC_ERRORS  = 8'h10;
+  localparam bit [7:0] LINK_SEQ_ERRORS  = 8'h14;
+  localparam bit [7:0] LINK_REPLAYS     = 8'h18;
+  localparam bit [7:0] LINK_SLIP0       = 8'h20;
+  localparam bit [7:0] LINK_SLIP1       = 8'h24;
+
+  function automatic bit [11:0] link_register(int k, bit [7:0] offset);
+    return 12'h800 + 12'(k * 256) + 12'(offset);
+  endfunction
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+  localparam realtime CFG_PERIOD  = 10.0;
+  localparam realtime SCAN_PERIOD = 10.0;
+
+  bit      clocks_go;
+  realtime cfg_origin;
+
+  initial begin
+    core_clk = 1'b0;
+    core_cycle = 0;
+    wait (clocks_go);
+    forever begin
+      #((core_cycle + 1) * core_period - $realtime);
+      core_cycle++;
+      core_clk = 1'b1;
+      #(core_cycle * core_period + core_period / 2.0 - $realtime);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    longint n;
+    cfg_clk = 1'b0;
+    n = 0;
+    wait (clocks_go);
+    forever begin
+      #(cfg_origin + n * CFG_PERIOD - $realtime);
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD / 2.0);
+      cfg_clk = 1'b0;
+      n++;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    wait (clocks_go);
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = !scan_clk;
+    end
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // ===========================================================================
+  // Register port, four-phase on cfg_clk
+  // ===========================================================================
+  bit cfg_in_reset;
+  bit csr_timed_out;
+
+  initial begin
+    csr_req   = 1'b0;
+    csr_write = 1'b0;
+    csr_addr  = '0;
+    csr_wdata = '0;
+  end
+
+  always @(posedge cfg_clk)
+    if (cfg_in_reset && csr_ack === 1'b1)
+      fail("csr_ack high while the register port is in reset");
+
+  task automatic csr_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    int waited;
+    rdata = '0;
+    csr_timed_out = 0;
+    @(posedge cfg_clk);
+    csr_req   <= #1 1'b1;
+    csr_write <= #1 write;
+    csr_addr  <= #1 addr;
+    csr_wdata <= #1 wdata;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < 200);
+    if (csr_ack !== 1'b1) begin
+      fail($sformatf("no csr_ack for %s of %h", write ? "write" : "read", addr));
+      csr_timed_out = 1;
+    end
+    rdata = csr_rdata;
+    csr_req <= #1 1'b0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < 200);
+    if (csr_ack !== 1'b0)
+      fail($sformatf("csr_ack stays high after %h", addr));
+  endtask
+
+  task automatic csr_read(bit [11:0] addr, output bit [31:0] data);
+    csr_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic csr_write_word(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    csr_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic csr_expect(bit [11:0] addr, bit [31:0] mask, bit [31:0] value, string name);
+    bit [31:0] data;
+    csr_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s reads %h, expected %h under mask %h", name, data, value, mask));
+  endtask
+
+  task automatic route_write(int cube, bit valid, int link);
+    route_change_starts(cube, valid, link);
+    csr_write_word(ROUTE + 12'(4 * cube), {valid, 29'b0, 2'(link)});
+    route_change_ends(cube, valid, link);
+  endtask
+
+  // ===========================================================================
+  // Traffic helpers
+  // ===========================================================================
+  int token_pool_register [4];
+  int token_pool_live     [4];
+  int bogus_responses;
+
+  task automatic push(int host, int id);
+    directed_id[host][directed_write[host]] = id;
+    directed_write[host] = (directed_write[host] + 1) % DIRECTED;
+  endtask
+
+  task automatic traffic(bit on, int reads, int gaps, bit [3:0] links0, bit [3:0] links1);
+    for (int h = 0; h < 2; h++) begin
+      generate_on[h] = on;
+      generate_left[h] = -1;
+      generate_alternate[h] = 0;
+      generate_reads[h] = reads;
+      generate_gaps[h] = gaps;
+      for (int k = 0; k < 4; k++)
+        generate_links[h][k] = (h == 0) ? links0[k] : links1[k];
+    end
+  endtask
+
+  task automatic wait_done(int id, int limit);
+    int waited;
+    waited = 0;
+    while (rq_state[id] != RQ_DONE && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (rq_state[id] != RQ_DONE)
+      fail($sformatf("request %0d (host %0d cube %0d) not answered after %0d cycles, state %0d",
+                     id, rq_host[id], rq_cube[id], limit, rq_state[id]));
+  endtask
+
+  task automatic drain(int limit);
+    int waited;
+    int open;
+    generate_on[0] = 0;
+    generate_on[1] = 0;
+    waited = 0;
+    open = requests_open();
+    while (open > 0 && waited < limit) begin
+      cycles(20);
+      waited += 20;
+      open = requests_open();
+    end
+    if (open > 0) begin
+      int shown;
+      shown = 0;
+      fail($sformatf("%0d requests still open after %0d cycles", open, limit));
+      for (int id = 0; id < request_count && shown < 6; id++)
+        if (rq_state[id] inside {RQ_NEW, RQ_OFFERED, RQ_SENT, RQ_AT_CUBE, RQ_ANSWERED, RQ_DOOMED}) begin
+          note($sformatf("  open request %0d: host %0d cube %0d cmd %h state %0d link %0d index %0d",
+                         id, rq_host[id], rq_cube[id], rq_cmd[id], rq_state[id], rq_link[id],
+                         rq_index[id]));
+          shown++;
+        end
+    end
+  endtask
+
+  task automatic wait_links_up(int limit);
+    int        waited;
+    bit        all_up;
+    bit [31:0] status;
+    waited = 0;
+    do begin
+      all_up = 1;
+      for (int k = 0; k < 4; k++)
+        if (cube_state[k] != CUBE_UP)
+          all_up = 0;
+      if (!all_up) begin
+        cycles(10);
+        waited += 10;
+      end
+    end while (!all_up && waited < limit);
+    if (!all_up) begin
+      fail($sformatf("links not up after %0d cycles (cube states %0d %0d %0d %0d)", limit,
+                     cube_state[0], cube_state[1], cube_state[2], cube_state[3]));
+      return;
+    end
+    for (int i = 0; i < 10; i++) begin
+      csr_read(STATUS, status);
+      if (status[3:0] == 4'hf)
+        break;
+    end
+    if (status[3:0] != 4'hf) begin
+      fail($sformatf("STATUS shows links %b up", status[3:0]));
+      for (int k = 0; k < 4; k++) begin
+        csr_read(link_register(k, LINK_STATUS), status);
+        note($sformatf("  link %0d STATUS %h", k, status));
+      end
+    end
+  endtask
+
+  task automatic settle(int count);
+    cycles(count);
+    for (int k = 0; k < 4; k++) begin
+      cube_errors_allowed[k] = 0;
+      cube_restart_allowed[k] = 0;
+    end
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int RX_RESET_CYCLES   = 16;
+  localparam int CFG_RESET_CYCLES  = 8;
+
+  // Core reset: requests in the router are lost once the reset has acted
+  task automatic core_reset_pulse(int length);
+    for (int k = 0; k < 4; k++) begin
+      cube_errors_allowed[k] = 1;
+      cube_restart_allowed[k] = 1;
+    end
+    requests_doom();
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    cycles(5);
+    requests_doom();
+    requests_lose_doomed();
+    core_in_reset = 1;
+    cycles(length - 5);
+    core_in_reset = 0;
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+    expected_discards = 0;
+    bogus_responses = 0;
+    route_reset();
+    for (int k = 0; k < 4; k++) begin
+      token_pool_register[k] = 16;
+      token_pool_live[k] = 16;
+      cube_capacity[k] = 16;
+    end
+  endtask
+
+  task automatic rx_reset_pulse(int k, int release_position, realtime release_offset);
+    rx_rst_n[k] = 1'b0;
+    #(RX_RESET_CYCLES * core_period * 1.001);
+    while (wire_position[k] != release_position)
+      #(core_period / 8.0);
+    #(release_offset);
+    rx_rst_n[k] = 1'b1;
+  endtask
+
+  task automatic cfg_reset_pulse(int length);
+    @(posedge cfg_clk);
+    #1;
+    cfg_rst_n = 1'b0;
+    csr_req <= 1'b0;
+    repeat (5) @(posedge cfg_clk);
+    cfg_in_reset = 1;
+    repeat (length - 5) @(posedge cfg_clk);
+    #1;
+    cfg_in_reset = 0;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // ===========================================================================
+  // Checks at the end of a run
+  // ===========================================================================
+  task automatic final_checks();
+    bit [31:0] data;
+    for (int k = 0; k < 4; k++) begin
+      if (cube_state[k] != CUBE_UP) begin
+        fail($sformatf("link %0d is not up at the end", k));
+        continue;
+      end
+      if (tx_tokens[k] != rx_depth[k])
+        fail($sformatf("link %0d: cube holds %0d tokens at rest, router buffer has %0d entries",
+                       k, tx_tokens[k], rx_depth[k]));
+      if (rx_occupancy[k] != 0)
+        fail($sformatf("link %0d: cube buffer holds %0d flits at rest", k, rx_occupancy[k]));
+      csr_read(link_register(k, LINK_TOKENS), data);
+      if (data[5:0] != 6'(token_pool_live[k]) || data[11:8] != 0)
+        fail($sformatf("link %0d: TOKENS reads %h at rest, expected pool %0d and no entry in use",
+                       k, data, token_pool_live[k]));
+    end
+    csr_read(REQUEST_ERRORS, data);
+    if (data != 32'(expected_discards))
+      fail($sformatf("REQUEST_ERRORS reads %0d, expected %0d", data, expected_discards));
+    csr_read(RESPONSE_ERRORS, data);
+    if (data != 32'(bogus_responses))
+      fail($sformatf("RESPONSE_ERRORS reads %0d, expected %0d", data, bogus_responses));
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+  string test_name;
+
+  // Sustained workload, each host on two links, strict RD and WR alternation
+  localparam int WORKLOAD_WARMUP = 600;
+  localparam int WORKLOAD_WINDOW = 3000;
+
+  task automatic run_workload();
+    longint requests_before;
+    longint responses_before;
+    real    request_rate;
+    real    response_rate;
+    traffic(1, 50, 0, 4'b0011, 4'b1100);
+    generate_alternate[0] = 1;
+    generate_alternate[1] = 1;
+    cycles(WORKLOAD_WARMUP);
+    requests_before  = host_request_flits[0] + host_request_flits[1];
+    responses_before = host_response_count[0] + host_response_count[1];
+    note("steady-state window starts");
+    cycles(WORKLOAD_WINDOW);
+    note("steady-state window ends");
+    request_rate  = real'(host_request_flits[0] + host_request_flits[1] - requests_before) /
+                    WORKLOAD_WINDOW;
+    response_rate = real'(host_response_count[0] + host_response_count[1] - responses_before) /
+                    WORKLOAD_WINDOW;
+    $display("FIGURE request_flits_per_cycle %0.3f", request_rate);
+    $display("FIGURE response_flits_per_cycle %0.3f", response_rate);
+    if (request_rate < 2.0 - 4.0 / WORKLOAD_WINDOW)
+      fail($sformatf("request throughput %0.3f flits per cycle, 2 required", request_rate));
+    if (response_rate < 2.0 - 4.0 / WORKLOAD_WINDOW)
+      fail($sformatf("response throughput %0.3f flits per cycle, 2 required", response_rate));
+    drain(3000);
+  endtask
+
+  // One request at a time over every link and host port
+  task automatic run_latency();
+    int id;
+    latency_enabled = 1;
+    for (int pass = 0; pass < 2; pass++)
+      for (int h = 0; h < 2; h++)
+        for (int k = 0; k < 4; k++)
+          for (int write = 0; write < 2; write++) begin
+            id = write ? request_write(h, cube_for_link(k)) : request_read(h, cube_for_link(k));
+            push(h, id);
+            wait_done(id, 600);
+            cycles(30);
+          end
+    latency_enabled = 0;
+    $display("FIGURE response_latency_cycles %0d", latency_worst);
+    if (latency_worst > 8)
+      fail($sformatf("response latency %0d cycles, at most 8 allowed", latency_worst));
+  endtask
+
+  // Link errors in both directions, with traffic on every link
+  task automatic run_errors();
+    bit [31:0] data;
+    longint    crc_before [4];
+    longint    good_irtry_before [4];
+    longint    drops_before [4];
+    bit [31:0] replays_before [4];
+    bit [31:0] seq_before [4];
+    longint    flits_before;
+
+    for (int k = 0; k < 4; k++) begin
+      csr_read(link_register(k, LINK_CRC_ERRORS), data);
+      crc_before[k] = data;
+      csr_read(link_register(k, LINK_SEQ_ERRORS), seq_before[k]);
+      csr_read(link_register(k, LINK_REPLAYS), replays_before[k]);
+      good_irtry_before[k] = tx_irtry_good[k];
+      drops_before[k] = rx_drops[k];
+    end
+    traffic(1, 50, 30, 4'b1111, 4'b1111);
+    cycles(300);
+
+    note("CRC error from cube 0");
+    inject_tx_corrupt[0] = 1;
+    cycles(300);
+    note("CRC error from router on link 1");
+    inject_rx_corrupt[1] = 1;
+    cycles(300);
+    note("corrupted IRTRY from cube 2");
+    inject_rx_corrupt[2] = 1;
+    inject_irtry_corrupt[2] = 1;
+    cycles(400);
+    note("router IRTRY lost on link 3");
+    inject_tx_corrupt[3] = 1;
+    inject_rx_irtry_ignore[3] = 1;
+    cycles(400);
+    note("errors both ways at once on link 0");
+    inject_tx_corrupt[0] = 1;
+    inject_rx_corrupt[0] = 1;
+    cycles(400);
+    note("two IRTRYs within one round trip from cube 1");
+    cube_errors_allowed[1] = 1;
+    inject_rx_corrupt[1] = 1;
+    inject_double_irtry[1] = 1;
+    cycles(400);
+    note("lost packet from cube 2");
+    inject_tx_lose[2] = 1;
+    cycles(400);
+
+    // Wrap both retry buffers of link 3 before the errors
+    note("replays after the retry buffers of link 3 wrap");
+    traffic(1, 50, 0, 4'b1000, 4'b1000);
+    flits_before = tx_new_flits[3];
+    while (tx_new_flits[3] - flits_before < 300 || rx_requests[3] < 200)
+      cycles(50);
+    inject_rx_corrupt[3] = 1;
+    cycles(200);
+    inject_tx_corrupt[3] = 1;
+    cycles(300);
+    drain(4000);
+    cube_errors_allowed[1] = 0;
+
+    // Counters against the errors made
+    for (int k = 0; k < 4; k++) begin
+      csr_read(link_register(k, LINK_CRC_ERRORS), data);
+      if (longint'(data) - crc_before[k] != tx_corrupted[k])
+        fail($sformatf("link %0d: CRC_ERRORS grew by %0d, %0d packets were corrupted", k,
+                       longint'(data) - crc_before[k], tx_corrupted[k]));
+      csr_read(link_register(k, LINK_REPLAYS), data);
+      if (data - replays_before[k] > tx_irtry_good[k] - good_irtry_before[k] ||
+          data - replays_before[k] < rx_drops[k] - drops_before[k])
+        fail($sformatf("link %0d: REPLAYS grew by %0d for %0d drop states and %0d good IRTRYs",
+                       k, data - replays_before[k], rx_drops[k] - drops_before[k],
+                       tx_irtry_good[k] - good_irtry_before[k]));
+    end
+    csr_read(link_register(2, LINK_SEQ_ERRORS), data);
+    if (data - seq_before[2] < 1)
+      fail("link 2: SEQ_ERRORS did not count the lost packet");
+
+    // Both token pools empty at once: host 0 takes no response while writes
+    // and reads fill the cube's input buffer behind a full response queue
+    note("both token pools empty");
+    cube_queue_limit[0] = 2;
+    ready_mode[0] = READY_LOW;
+    for (int i = 0; i < 40; i++)
+      push(0, (i % 2) ? request_write(0, cube_for_link(0)) : request_read(0, cube_for_link(0)));
+    begin
+      int waited;
+      waited = 0;
+      while (!(rx_occupancy[0] >= cube_capacity[0] - 1 && tx_tokens[0] < 2) && waited < 3000) begin
+        cycles(10);
+        waited += 10;
+      end
+      if (waited >= 3000)
+        fail($sformatf("link 0 never reached both pools empty (cube buffer %0d, cube tokens %0d)",
+                       rx_occupancy[0], tx_tokens[0]));
+    end
+    cycles(200);
+    ready_mode[0] = READY_ALWAYS;
+    drain(3000);
+    cube_queue_limit[0] = CUBE_QUEUE - 1;
+  endtask
+
+  // Core and register resets alone, in mid-traffic, then all together
+  realtime together_delay    [6];
+  int      together_length   [2];
+  int      together_position [4];
+  realtime together_offset   [4];
+
+  task automatic together_reset(int which);
+    #(together_delay[which]);
+    if (which == 0)
+      core_reset_pulse(together_length[0]);
+    else if (which == 1)
+      cfg_reset_pulse(together_length[1]);
+    else
+      rx_reset_pulse(which - 2, together_position[which - 2], together_offset[which - 2]);
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] data;
+    int        id;
+
+    traffic(1, 50, 20, 4'b1111, 4'b1111);
+    cycles(300);
+
+    // core_rst_n alone, in mid-traffic and in a register read
+    for (int pass = 0; pass < 2; pass++) begin
+      note($sformatf("core reset %0d", pass));
+      fork
+        begin
+          bit [31:0] unused;
+          csr_read(link_register(pass + 1, LINK_STATUS), unused);
+        end
+        begin
+          cycles(3 + 7 * pass);
+          core_reset_pulse(CORE_RESET_CYCLES);
+          // a host access in the first cycle after the reset ends
+          id = request_read(0, cube_for_link(pass));
+          push(0, id);
+        end
+      join
+      wait_links_up(3000);
+      wait_done(id, 500);
+      settle(100);
+      cycles(300);
+    end
+
+    // cfg_rst_n alone, in different cycles of a register access
+    for (int pass = 0; pass < 4; pass++) begin
+      note($sformatf("register reset %0d", pass));
+      fork
+        begin
+          @(posedge cfg_clk);
+          csr_req   <= #1 1'b1;
+          csr_write <= #1 1'b0;
+          csr_addr  <= #1 (pass % 2) ? link_register(pass, LINK_TOKEN_POOL) : ROUTE + 12'(4 * pass);
+        end
+        begin
+          repeat (1 + 2 * pass) @(posedge cfg_clk);
+          cfg_reset_pulse(CFG_RESET_CYCLES);
+        end
+      join
+      // a register access in the first cycle after the reset ends
+      csr_expect(ID, '1, 32'h4352_0001, "ID after a register reset");
+      cycles(100);
+    end
+
+    // every reset at once, from a random point
+    note("all resets together");
+    cycles(random_range(10, 200));
+    for (int k = 0; k < 4; k++) begin
+      cube_errors_allowed[k] = 1;
+      cube_restart_allowed[k] = 1;
+    end
+    for (int i = 0; i < 6; i++)
+      together_delay[i] = random_range(0, 5000) * 0.001;
+    together_length[0] = CORE_RESET_CYCLES + random_range(0, 8);
+    together_length[1] = CFG_RESET_CYCLES + random_range(0, 4);
+    for (int k = 0; k < 4; k++) begin
+      together_position[k] = random_range(0, 3);
+      together_offset[k] = random_range(0, 400) * 0.001;
+    end
+    fork
+      together_reset(0);
+      together_reset(1);
+      together_reset(2);
+      together_reset(3);
+      together_reset(4);
+      together_reset(5);
+    join
+    csr_expect(ID, '1, 32'h4352_0001, "ID after all resets");
+    wait_links_up(3000);
+    settle(100);
+    cycles(500);
+  endtask
+
+  // Receive resets alone, released in every UI of a flit and both rx_clk phases
+  task automatic run_rxresets();
+    int id;
+    traffic(1, 50, 10, 4'b1111, 4'b1111);
+    cycles(300);
+    for (int pass = 0; pass < 8; pass++) begin
+      int      k;
+      realtime offset;
+      k = pass % 4;
+      offset = (pass < 4) ? core_period / 8.0 : core_period * 3.0 / 8.0;
+      note($sformatf("receive reset of link %0d, released in UI %0d", k, (pass + pass / 4) % 4));
+      // falling just before a core_clk edge
+      @(posedge core_clk);
+      #(core_period - 0.010 * (1 + pass % 3));
+      rx_reset_pulse(k, (pass + pass / 4) % 4, offset);
+      // a request to that link in the first cycle after the release
+      id = request_read(1, cube_for_link(k));
+      push(1, id);
+      cycles(400);
+      wait_done(id, 1000);
+    end
+    cycles(300);
+  endtask
+
+  // Registers: routes, an unmapped cube, token pools, slips and counters
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [31:0] slips [4][2];
+    int        id;
+    int        skew_max;
+    longint    irtry_before;
+    longint    replays_before;
+
+    csr_expect(ID, '1, 32'h4352_0001, "ID");
+    csr_write_word(ID, 32'h0);
+    csr_expect(ID, '1, 32'h4352_0001, "ID after a write");
+    csr_expect(12'h010, '1, 32'h0, "unmapped address 0x010");
+    csr_expect(12'h400, '1, 32'h0, "unmapped address 0x400");
+    csr_expect(link_register(1, 8'h1c), '1, 32'h0, "unmapped link offset 0x1c");
+    csr_expect(STATUS, 32'h0000_030f, 32'h0000_000f, "STATUS after start");
+    for (int c = 0; c < 32; c += 5)
+      csr_expect(ROUTE + 12'(4 * c), 32'h8000_0003, {1'b1, 29'b0, 2'(c / 8)}, $sformatf("ROUTE[%0d]", c));
+    for (int k = 0; k < 4; k++) begin
+      csr_expect(link_register(k, LINK_CTRL), 32'h3, 32'h0, "CTRL");
+      csr_expect(link_register(k, LINK_STATUS), 32'h3, 32'h3, "link STATUS");
+      csr_expect(link_register(k, LINK_TOKEN_POOL), 32'h1f, 32'd16, "TOKEN_POOL");
+    end
+
+    // Trained slips line every lane up with the latest one
+    for (int k = 0; k < 4; k++) begin
+      skew_max = 0;
+      for (int l = 0; l < 32; l++)
+        if (lane_skew[k][l] > skew_max)
+          skew_max = lane_skew[k][l];
+      slips[k][0] = '0;
+      slips[k][1] = '0;
+      for (int l = 0; l < 32; l++)
+        slips[k][l / 16][2 * (l % 16) +: 2] = 2'(skew_max - lane_skew[k][l]);
+      csr_expect(link_register(k, LINK_SLIP0), '1, slips[k][0], $sformatf("SLIP0 of link %0d", k));
+      csr_expect(link_register(k, LINK_SLIP1), '1, slips[k][1], $sformatf("SLIP1 of link %0d", k));
+    end
+
+    // Route changes during traffic
+    traffic(1, 50, 20, 4'b1111, 4'b1111);
+    cycles(200);
+    note("cubes 3 and 20 move to links 2 and 1");
+    route_write(3, 1, 2);
+    route_write(20, 1, 1);
+    cycles(400);
+    csr_expect(ROUTE + 12'(4 * 3), '1, 32'h8000_0002, "ROUTE[3]");
+    // TOKEN_POOL written during traffic waits for the next link start
+    csr_write_word(link_register(1, LINK_TOKEN_POOL), 24);
+    token_pool_register[1] = 24;
+    csr_expect(link_register(1, LINK_TOKEN_POOL), 32'h1f, 32'd24, "TOKEN_POOL after a write");
+    cycles(400);
+    route_write(3, 1, 0);
+    route_write(20, 1, 2);
+    drain(3000);
+
+    // Unmapped cube and malformed requests are discarded and counted
+    note("unmapped cube and malformed requests");
+    route_write(5, 0, 0);
+    id = request_read(0, 5);
+    push(0, id);
+    push(1, request_new(1, 6'h3f, 9, 2'd1, 1));
+    push(1, request_new(1, CMD_RD, 17, 2'd2, 2));
+    push(0, request_new(0, CMD_WR, 25, 2'd1, 1));
+    cycles(200);
+    for (int i = 0; i < 4; i++)
+      if (rq_state[id + i] != RQ_DISCARDED)
+        fail($sformatf("request %0d should be discarded, state %0d", id + i, rq_state[id + i]));
+    csr_expect(REQUEST_ERRORS, '1, 32'd4, "REQUEST_ERRORS");
+    csr_expect(STATUS, 32'h0000_0100, 32'h0000_0100, "STATUS.REQUEST_ERROR");
+    csr_write_word(STATUS, 32'h0000_0100);
+    csr_expect(STATUS, 32'h0000_0100, 32'h0, "STATUS.REQUEST_ERROR after clearing");
+    route_write(5, 1, 0);
+    csr_expect(ROUTE + 12'(4 * 5), '1, 32'h8000_0000, "ROUTE[5] restored");
+
+    // A response whose tag index is not in use
+    note("response with an unused tag");
+    inject_bogus_response[2] = 1;
+    bogus_responses = 1;
+    cycles(200);
+    csr_expect(RESPONSE_ERRORS, '1, 32'd1, "RESPONSE_ERRORS");
+    csr_expect(STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.RESPONSE_ERROR");
+    csr_write_word(STATUS, 32'h0000_0200);
+    csr_expect(STATUS, 32'h0000_0300, 32'h0, "STATUS error bits after clearing");
+
+    // TOKEN_POOL takes effect at the link start; a slow cube shows the whole pool used
+    for (int pass = 0; pass < 3; pass++) begin
+      int pool;
+      pool = (pass == 0) ? 24 : (pass == 1) ? 5 : 16;
+      note($sformatf("link 1 restarts with a pool of %0d", pool));
+      if (pass > 0)
+        csr_write_word(link_register(1, LINK_TOKEN_POOL), 32'(pool));
+      cube_capacity[1] = pool;
+      cube_turnaround[1] = (pass == 2) ? 4 : 80;
+      cube_errors_allowed[1] = 1;
+      cube_restart_allowed[1] = 1;
+      csr_write_word(link_register(1, LINK_CTRL), 32'h1);
+      csr_expect(link_register(1, LINK_CTRL), 32'h1, 32'h0, "CTRL.RETRAIN reads 0");
+      token_pool_live[1] = pool;
+      wait_links_up(2000);
+      settle(50);
+      if (cube_restarts[1] != pass + 1)
+        fail($sformatf("RETRAIN did not restart link 1 (%0d restarts)", cube_restarts[1]));
+      rx_max_occupancy[1] = 0;
+      for (int i = 0; i < 30; i++)
+        push(i % 2, request_read(i % 2, cube_for_link(1)));
+      drain(3000);
+      if (pass < 2 && rx_max_occupancy[1] != pool)
+        fail($sformatf("link 1: the cube's buffer held at most %0d flits, pool is %0d",
+                       rx_max_occupancy[1], pool));
+    end
+
+    // Stored slips: wrong ones keep the link down, right ones bring it up
+    note("SLIP_MANUAL on link 2");
+    csr_write_word(link_register(2, LINK_SLIP0), slips[2][0] ^ 32'h0000_0400);
+    cube_errors_allowed[2] = 1;
+    cube_restart_allowed[2] = 1;
+    csr_write_word(link_register(2, LINK_CTRL), 32'h3);
+    cycles(600);
+    csr_expect(link_register(2, LINK_STATUS), 32'h1, 32'h0, "link 2 up with wrong stored slips");
+    csr_write_word(link_register(2, LINK_SLIP0), slips[2][0]);
+    csr_write_word(link_register(2, LINK_SLIP1), slips[2][1]);
+    csr_write_word(link_register(2, LINK_CTRL), 32'h3);
+    wait_links_up(2000);
+    settle(50);
+    csr_expect(link_register(2, LINK_SLIP0), '1, slips[2][0], "SLIP0 stored");
+    csr_expect(link_register(2, LINK_CTRL), 32'h3, 32'h2, "CTRL.SLIP_MANUAL");
+
+    // A wrong slip on lane 5 while up and in traffic, then the right one
+    note("slip change on lane 5 of link 2 during traffic");
+    irtry_before = rx_irtry_seen[2];
+    replays_before = tx_replays[2];
+    traffic(1, 50, 20, 4'b0100, 4'b0100);
+    cycles(200);
+    csr_write_word(link_register(2, LINK_SLIP0), slips[2][0] ^ 32'h0000_0400);
+    cycles(300);
+    csr_write_word(link_register(2, LINK_SLIP0), slips[2][0]);
+    cycles(300);
+    drain(4000);
+    csr_read(link_register(2, LINK_CRC_ERRORS), data);
+    if (data == 0)
+      fail("link 2: CRC_ERRORS did not count the flits of a wrong slip");
+    if (rx_irtry_seen[2] == irtry_before || tx_replays[2] == replays_before)
+      fail("link 2: a wrong slip brought no IRTRY from the router and no replay");
+    csr_write_word(link_register(2, LINK_CTRL), 32'h0);
+  endtask
+
+  // Receive clocks 100 ppm fast and slow
+  task automatic run_ppm();
+    ready_mode[0] = READY_RANDOM;
+    ready_mode[1] = READY_RANDOM;
+    traffic(1, 50, 10, 4'b1111, 4'b1111);
+    cycles(6000);
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[1] = READY_ALWAYS;
+    drain(3000);
+  endtask
+
+  // Where requests meet
+  task automatic run_contention();
+    int ids [8];
+
+    // both host ports to one link in one cycle
+    note("both host ports to one link in one cycle");
+    for (int pass = 0; pass < 8; pass++) begin
+      int k;
+      k = pass % 4;
+      ids[0] = (pass % 2) ? request_write(0, cube_for_link(k)) : request_read(0, cube_for_link(k));
+      ids[1] = (pass % 3) ? request_write(1, cube_for_link(k)) : request_read(1, cube_for_link(k));
+      @(negedge core_clk);
+      push(0, ids[0]);
+      push(1, ids[1]);
+      wait_done(ids[0], 500);
+      wait_done(ids[1], 500);
+      if (rq_link[ids[0]] != k || rq_link[ids[1]] != k)
+        fail("requests to one link went elsewhere");
+    end
+
+    // two links with a response for one host port
+    note("two links answer one host port at once");
+    for (int pass = 0; pass < 4; pass++) begin
+      int h;
+      h = pass % 2;
+      cube_hold[pass] = 1;
+      cube_hold[(pass + 1) % 4] = 1;
+      ids[0] = request_read(h, cube_for_link(pass));
+      ids[1] = request_read(h, cube_for_link((pass + 1) % 4));
+      ids[2] = request_write(h, cube_for_link(pass));
+      ids[3] = request_write(h, cube_for_link((pass + 1) % 4));
+      for (int i = 0; i < 4; i++)
+        push(h, ids[i]);
+      cycles(150);
+      cube_hold[pass] = 0;
+      cube_hold[(pass + 1) % 4] = 0;
+      for (int i = 0; i < 4; i++)
+        wait_done(ids[i], 500);
+    end
+
+    // a tag pool running empty holds only its own host port
+    note("tag pool of link 1 runs empty");
+    cube_hold[1] = 1;
+    for (int i = 0; i < 140; i++)
+      push(0, request_read(0, cube_for_link(1)));
+    cycles(700);
+    if (index_used[1] != 128)
+      fail($sformatf("link 1 holds %0d tag indices with its pool exhausted", index_used[1]));
+    begin
+      longint answered;
+      answered = host_response_count[1];
+      for (int i = 0; i < 20; i++)
+        push(1, request_write(1, cube_for_link(3)));
+      cycles(300);
+      if (host_response_count[1] - answered < 20)
+        fail("host 1 stalled behind host 0's empty tag pool");
+    end
+    if (index_used[1] != 128)
+      fail($sformatf("link 1 holds %0d tag indices with its pool exhausted", index_used[1]));
+    cube_hold[1] = 0;
+    drain(3000);
+
+    // a replay beside new requests, and answers in any order
+    note("replay beside new requests");
+    for (int k = 0; k < 4; k++)
+      cube_random_order[k] = 1;
+    ready_mode[1] = READY_RANDOM;
+    traffic(1, 50, 0, 4'b1111, 4'b1111);
+    cycles(300);
+    inject_rx_corrupt[2] = 1;
+    cycles(300);
+    inject_rx_corrupt[0] = 1;
+    inject_tx_corrupt[3] = 1;
+    cycles(400);
+    ready_mode[1] = READY_ALWAYS;
+    drain(3000);
+  endtask
+
+  // Packets and their CRC from the bit-serial model, for tests/cases
+  task automatic print_crc_vectors();
+    flit_t first;
+    flit_t last;
+    first = '0;
+    first[63:0] = make_header(CMD_NULL, 2'd1, 5'd0, 11'd0, '0);
+    first[71:64] = 8'hff;
+    $display("NULL  1 %032h crc %08h", first, packet_crc(first, first, 1));
+    first[63:0] = make_header(CMD_IRTRY, 2'd1, 5'd0, 11'd0, 34'd1);
+    first[63:59] = 5'd12;
+    first[71:64] = 8'h2a;
+    first[87:83] = 5'd12;
+    $display("IRTRY 1 %032h crc %08h", first, packet_crc(first, first, 1));
+    first[63:0] = make_header(CMD_RD, 2'd1, 5'd9, {3'b0, 1'b1, 7'd77}, 34'h1_2345_6780);
+    first[127:64] = '0;
+    first[79:64] = 16'h0400;
+    first[82:80] = 3'd1;
+    first[87:83] = 5'd16;
+    $display("RD    1 %032h crc %08h", first, packet_crc(first, first, 1));
+    first[63:0] = make_header(CMD_WR, 2'd2, 5'd30, {3'b0, 1'b0, 7'd5}, 34'h3_ffff_fff0);
+    first[127:64] = 64'h0123_4567_89ab_cdef;
+    last = '0;
+    last[63:0] = 64'hfedc_ba98_7654_3210;
+    last[79:64] = 16'h06ff;
+    last[82:80] = 3'd2;
+    last[87:83] = 5'd3;
+    $display("WR    2 %032h %032h crc %08h", first, last, packet_crc(first, last, 2));
+    first[63:0] = make_header(CMD_RD_RS, 2'd2, 5'd30, {3'b0, 1'b1, 7'd127}, '0);
+    first[127:64] = '1;
+    last = '0;
+    last[63:0] = '1;
+    last[79:64] = 16'h01fe;
+    last[82:80] = 3'd7;
+    last[95:88] = 8'h5a;
+    $display("RD_RS 2 %032h %032h crc %08h", first, last, packet_crc(first, last, 2));
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+  int  seed;
+  real period;
+  int  run_limit;
+
+  initial begin
+    core_rst_n    = 1'b0;
+    cfg_rst_n     = 1'b0;
+    rx_rst_n      = 4'b0;
+    cfg_in_reset  = 0;
+    core_in_reset = 0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    random_seed(seed * 7919 + test_name.len() * 131 + int'(test_name[0]));
+    $display("run %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
+    if (test_name == "crc") begin
+      print_crc_vectors();
+      finish_run();
+    end
+
+    route_reset();
+    requests_reset();
+    for (int k = 0; k < 4; k++) begin
+      cube_defaults(k);
+      token_pool_register[k] = 16;
+      token_pool_live[k] = 16;
+      link_ppm[k] = 0.0;
+      link_offset[k] = random_range(0, 999) * 0.001 * core_period;
+      flit_phase[k] = random_range(0, 3);
+      for (int l = 0; l < 32; l++)
+        lane_skew[k][l] = random_range(0, 3);
+      lane_skew[k][random_range(0, 15)] = 0;
+      lane_skew[k][random_range(16, 31)] = 3;
+    end
+    if (test_name == "ppm") begin
+      link_ppm[0] = 100.0;
+      link_ppm[1] = -100.0;
+      link_ppm[2] = -100.0;
+      link_ppm[3] = 100.0;
+    end
+    for (int h = 0; h < 2; h++) begin
+      generate_on[h] = 0;
+      ready_mode[h] = READY_ALWAYS;
+      directed_read[h] = 0;
+      directed_write[h] = 0;
+    end
+    cfg_origin = random_range(0, 999) * 0.01;
+    clocks_go = 1;
+    models_go = 1;
+
+    // Reset at the stated lengths, rx_clk running
+    fork
+      begin
+        cycles(5);
+        core_in_reset = 1;
+        cycles(CORE_RESET_CYCLES + 4);
+        core_in_reset = 0;
+        #(core_period / 4.0);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(RX_RESET_CYCLES * core_period * 1.25);
+        rx_rst_n = 4'hf;
+      end
+      begin
+        repeat (CFG_RESET_CYCLES + 2) @(posedge cfg_clk);
+        #1;
+        cfg_rst_n = 1'b1;
+      end
+    join
+
+    wait_links_up(2000);
+    cycles(20);
+
+    case (test_name)
+      "workload":   run_workload();
+      "latency":    run_latency();
+      "errors":     run_errors();
+      "resets":     run_resets();
+      "rxresets":   run_rxresets();
+      "registers":  run_registers();
+      "ppm":        run_ppm();
+      "contention": run_contention();
+      default:      fail($sformatf("no run named %s", test_name));
+    endcase
+
+    drain(3000);
+    final_checks();
+
+    $display("FIGURE token_return_cycles %0d", token_worst);
+    if (token_samples == 0)
+      fail("no token return was measured");
+    else if (token_worst > 7)
+      fail($sformatf("token return took %0d cycles, at most 7 allowed", token_worst));
+    for (int k = 0; k < 4; k++)
+      note($sformatf("link %0d: %0d requests at the cube, %0d response flits, %0d drop states, %0d replays, depth %0d",
+                     k, rx_requests[k], tx_new_flits[k], rx_drops[k], tx_replays[k], rx_depth[k]));
+    note($sformatf("%0d requests, %0d token returns measured", request_count, token_samples));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (failures > 0) begin
+      $display("BENCH FAIL %0d checks failed", failures);
+      $error("cube_router_tb: %0d checks failed", failures);
+    end else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    run_limit = 60000;
+    wait (clocks_go);
+    #(run_limit * core_period);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, run_limit));
+    finish_run();
+  end
+
+endmodule
