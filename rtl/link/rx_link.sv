@@ -242,7 +242,6 @@ module rx_link
   // ---------------------------------------------------------------------------
   // Drop state and retry requests
   // ---------------------------------------------------------------------------
-  logic [5:0] retry_timer;
   logic       search_done;
 
   always_ff @(posedge clk) begin
@@ -255,15 +254,9 @@ module rx_link
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || !drop_state) begin
-      retry_timer <= 6'd0;
-    end else begin
-      retry_timer <= retry_timer + 6'd1;
-    end
-  end
-
-  assign retry_request = drop_state && (retry_timer == 6'd0);
+  // The transmitter spaces the retry requests, 64 cycles from launch to
+  // launch, so it is only told that they are wanted.
+  assign retry_request = drop_state;
 
   // ---------------------------------------------------------------------------
   // Phase search after a receive reset

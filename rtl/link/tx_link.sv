@@ -422,15 +422,23 @@ module tx_link
     end
   end
 
+  // Retry requests go out while the receiver drops, at least 64 cycles from
+  // one launch to the next. Spacing them at the request instead let one
+  // wait behind a replay and leave within a round trip of the next, which
+  // makes the cube replay twice and take a duplicate as new.
+  logic [6:0] irtry_gap;
+
   always_ff @(posedge clk) begin
     if (reset || link_start) begin
-      irtry_pending <= 1'b0;
-    end else if (retry_request && link_up) begin
-      irtry_pending <= 1'b1;
+      irtry_gap <= 7'd0;
     end else if (select_cycle && send_irtry) begin
-      irtry_pending <= 1'b0;
+      irtry_gap <= 7'd64;
+    end else if (irtry_gap != 7'd0) begin
+      irtry_gap <= irtry_gap - 7'd1;
     end
   end
+
+  assign irtry_pending = retry_request && link_up && (irtry_gap == 7'd0);
 
   // ===========================================================================
   // Replay
