@@ -35,7 +35,7 @@
     {"port": "rx_clk2", "period_ns": 0.9374, "target_ns": 0.9374},
     {"port": "rx_clk3", "period_ns": 0.9374, "target_ns": 0.9374},
     {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -21,7 +21,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 0.9375, "target_ns": 0.9375},
     {"port": "rx_clk", "period_ns": 0.9374, "target_ns": 0.9374},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_reset", "active": "high", "sync": true},
   "more_resets": [

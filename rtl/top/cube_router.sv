@@ -432,6 +432,78 @@ module cube_router
   );
 
   // ===========================================================================
+  // Response queues
+  // ===========================================================================
+  // Two slots at each partition's south edge, so that rsp_ready leaves a flop
+  // and rsp_valid and rsp_flit end on flops. Arbitrating straight on the
+  // partition's pins made one combinational loop through all four links and
+  // both arbiters, which the partition's port budget cannot hold. The queue
+  // adds one cycle to the response latency and still takes a flit a cycle.
+  logic [3:0]            queue_rsp_valid;
+  logic [3:0][127:0]     queue_rsp_flit;
+  logic [3:0]            queue_rsp_ready;
+
+  flit_queue #(
+    .WIDTH (128),
+    .DEPTH (2)
+  ) u_response_queue0 (
+    .clk        (core_clock),
+    .reset      (core_reset),
+    .push_valid (link_rsp_valid[0]),
+    .push_data  (link_rsp_flit[0]),
+    .push_ready (link_rsp_ready[0]),
+    .pop_valid  (queue_rsp_valid[0]),
+    .pop_data   (queue_rsp_flit[0]),
+    .pop_ready  (queue_rsp_ready[0]),
+    .occupied   ()
+  );
+
+  flit_queue #(
+    .WIDTH (128),
+    .DEPTH (2)
+  ) u_response_queue1 (
+    .clk        (core_clock),
+    .reset      (core_reset),
+    .push_valid (link_rsp_valid[1]),
+    .push_data  (link_rsp_flit[1]),
+    .push_ready (link_rsp_ready[1]),
+    .pop_valid  (queue_rsp_valid[1]),
+    .pop_data   (queue_rsp_flit[1]),
+    .pop_ready  (queue_rsp_ready[1]),
+    .occupied   ()
+  );
+
+  flit_queue #(
+    .WIDTH (128),
+    .DEPTH (2)
+  ) u_response_queue2 (
+    .clk        (core_clock),
+    .reset      (core_reset),
+    .push_valid (link_rsp_valid[2]),
+    .push_data  (link_rsp_flit[2]),
+    .push_ready (link_rsp_ready[2]),
+    .pop_valid  (queue_rsp_valid[2]),
+    .pop_data   (queue_rsp_flit[2]),
+    .pop_ready  (queue_rsp_ready[2]),
+    .occupied   ()
+  );
+
+  flit_queue #(
+    .WIDTH (128),
+    .DEPTH (2)
+  ) u_response_queue3 (
+    .clk        (core_clock),
+    .reset      (core_reset),
+    .push_valid (link_rsp_valid[3]),
+    .push_data  (link_rsp_flit[3]),
+    .push_ready (link_rsp_ready[3]),
+    .pop_valid  (queue_rsp_valid[3]),
+    .pop_data   (queue_rsp_flit[3]),
+    .pop_ready  (queue_rsp_ready[3]),
+    .occupied   ()
+  );
+
+  // ===========================================================================
   // Tag tables
   // ===========================================================================
   assign table_read = port_table_read[0] | port_table_read[1];
@@ -443,7 +515,7 @@ module cube_router
     .write_index   (table_index[0]),
     .write_entry   (table_entry[0]),
     .read_enable   (table_read[0]),
-    .read_index    (link_rsp_flit[0][HDR_TAG_LSB +: TAG_INDEX_BITS]),
+    .read_index    (queue_rsp_flit[0][HDR_TAG_LSB +: TAG_INDEX_BITS]),
     .read_host_tag (table_host_tag[0])
   );
 
@@ -454,7 +526,7 @@ module cube_router
     .write_index   (table_index[1]),
     .write_entry   (table_entry[1]),
     .read_enable   (table_read[1]),
-    .read_index    (link_rsp_flit[1][HDR_TAG_LSB +: TAG_INDEX_BITS]),
+    .read_index    (queue_rsp_flit[1][HDR_TAG_LSB +: TAG_INDEX_BITS]),
     .read_host_tag (table_host_tag[1])
   );
 
@@ -465,7 +537,7 @@ module cube_router
     .write_index   (table_index[2]),
     .write_entry   (table_entry[2]),
     .read_enable   (table_read[2]),
-    .read_index    (link_rsp_flit[2][HDR_TAG_LSB +: TAG_INDEX_BITS]),
+    .read_index    (queue_rsp_flit[2][HDR_TAG_LSB +: TAG_INDEX_BITS]),
     .read_host_tag (table_host_tag[2])
   );
 
@@ -476,7 +548,7 @@ module cube_router
     .write_index   (table_index[3]),
     .write_entry   (table_entry[3]),
     .read_enable   (table_read[3]),
-    .read_index    (link_rsp_flit[3][HDR_TAG_LSB +: TAG_INDEX_BITS]),
+    .read_index    (queue_rsp_flit[3][HDR_TAG_LSB +: TAG_INDEX_BITS]),
     .read_host_tag (table_host_tag[3])
   );
 
@@ -484,15 +556,15 @@ module cube_router
   // Responses
   // ===========================================================================
   // A link's flit goes to one port at most, so the two grants never overlap.
-  assign link_rsp_ready = rsp_grant[0] | rsp_grant[1];
+  assign queue_rsp_ready = rsp_grant[0] | rsp_grant[1];
 
   response_path #(
     .HOST_PORT (1'b0)
   ) u_response_path0 (
     .clk            (core_clock),
     .reset          (core_reset),
-    .rsp_valid      (link_rsp_valid),
-    .rsp_flit       (link_rsp_flit),
+    .rsp_valid      (queue_rsp_valid),
+    .rsp_flit       (queue_rsp_flit),
     .rsp_grant      (rsp_grant[0]),
     .lock           (rsp_lock[0]),
     .other_lock     (rsp_lock[1]),
@@ -515,8 +587,8 @@ module cube_router
   ) u_response_path1 (
     .clk            (core_clock),
     .reset          (core_reset),
-    .rsp_valid      (link_rsp_valid),
-    .rsp_flit       (link_rsp_flit),
+    .rsp_valid      (queue_rsp_valid),
+    .rsp_flit       (queue_rsp_flit),
     .rsp_grant      (rsp_grant[1]),
     .lock           (rsp_lock[1]),
     .other_lock     (rsp_lock[0]),

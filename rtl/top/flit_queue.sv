@@ -24,8 +24,6 @@ module flit_queue #(
   // held low in reset, so no transfer is taken before the logic is released.
   logic [WIDTH-1:0] slot_data [DEPTH];
   logic [DEPTH-1:0] slot_valid;
-  logic [DEPTH-1:0] shifted_valid;
-  logic [DEPTH-1:0] load_push;
   logic             pop;
   logic             push;
 
@@ -36,42 +34,55 @@ module flit_queue #(
   assign pop_data   = slot_data[0];
   assign occupied   = slot_valid;
 
-  // Occupancy after the pop, then the free slot the push lands in
+  // Each slot's next state is formed both with and without a pop, and the pop
+  // chooses between them last. pop_ready is the latest input wherever the
+  // queue is used, and it then passes one mux on its way to every flop.
+  logic [DEPTH-1:0] valid_if_held;
+  logic [DEPTH-1:0] valid_if_popped;
+  logic [DEPTH-1:0] load_if_held;
+  logic [DEPTH-1:0] load_if_popped;
+  logic [WIDTH-1:0] data_if_held   [DEPTH];
+  logic [WIDTH-1:0] data_if_popped [DEPTH];
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    assign valid_if_held[i] = slot_valid[i];
+
     if (i < DEPTH - 1) begin : g_inner
-      assign shifted_valid[i] = pop ? slot_valid[i+1] : slot_valid[i];
+      assign valid_if_popped[i] = slot_valid[i+1];
     end else begin : g_last
-      assign shifted_valid[i] = pop ? 1'b0 : slot_valid[i];
+      assign valid_if_popped[i] = 1'b0;
     end
 
+    // A push lands in the first free slot
     if (i == 0) begin : g_head
-      assign load_push[i] = push && !shifted_valid[i];
+      assign load_if_held[i]   = push && !valid_if_held[i];
+      assign load_if_popped[i] = push && !valid_if_popped[i];
     end else begin : g_tail
-      assign load_push[i] = push && !shifted_valid[i] && shifted_valid[i-1];
+      assign load_if_held[i]   = push && !valid_if_held[i] && valid_if_held[i-1];
+      assign load_if_popped[i] = push && !valid_if_popped[i] && valid_if_popped[i-1];
+    end
+
+    assign data_if_held[i] = load_if_held[i] ? push_data : slot_data[i];
+
+    if (i < DEPTH - 1) begin : g_shift
+      assign data_if_popped[i] = load_if_popped[i] ? push_data :
+                                 slot_valid[i+1]   ? slot_data[i+1] : slot_data[i];
+    end else begin : g_hold
+      assign data_if_popped[i] = load_if_popped[i] ? push_data : slot_data[i];
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_valid[i] <= 1'b0;
+      end else if (pop) begin
+        slot_valid[i] <= valid_if_popped[i] || load_if_popped[i];
       end else begin
-        slot_valid[i] <= shifted_valid[i] || load_push[i];
+        slot_valid[i] <= valid_if_held[i] || load_if_held[i];
       end
     end
 
-    if (i < DEPTH - 1) begin : g_shift
-      always_ff @(posedge clk) begin
-        if (load_push[i]) begin
-          slot_data[i] <= push_data;
-        end else if (pop && slot_valid[i+1]) begin
-          slot_data[i] <= slot_data[i+1];
-        end
-      end
-    end else begin : g_hold
-      always_ff @(posedge clk) begin
-        if (load_push[i]) begin
-          slot_data[i] <= push_data;
-        end
-      end
+    always_ff @(posedge clk) begin
+      slot_data[i] <= pop ? data_if_popped[i] : data_if_held[i];
     end
   end
 

@@ -37,6 +37,39 @@ module host_request
 );
 
   // ---------------------------------------------------------------------------
+  // Packet framing at the port
+  // ---------------------------------------------------------------------------
+  // A host whose WR header was taken just before a core reset still offers
+  // the data flit after it, so the port keeps its framing through the reset
+  // and takes that flit without passing it on. The framing is held in a flop
+  // without reset and sampled with req_valid in every reset cycle, so it
+  // comes out cleared after a power-on reset with the host idle.
+  logic port_take;
+  logic port_two;
+  logic port_tail;
+  logic held_tail;
+  logic tail_drop;
+
+  assign port_take = req_valid && req_ready;
+  assign port_two  = req_flit[HDR_LNG_LSB +: 2] == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_tail <= held_tail && req_valid;
+      tail_drop <= held_tail && req_valid;
+    end else if (port_take) begin
+      port_tail <= !port_tail && port_two;
+      tail_drop <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      held_tail <= port_take ? (!port_tail && port_two) : port_tail;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Input registers
   // ---------------------------------------------------------------------------
   logic         in_valid;
@@ -49,7 +82,7 @@ module host_request
   ) u_input (
     .clk        (clk),
     .reset      (reset),
-    .push_valid (req_valid),
+    .push_valid (req_valid && !tail_drop),
     .push_data  (req_flit),
     .push_ready (req_ready),
     .pop_valid  (in_valid),

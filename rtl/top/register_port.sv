@@ -192,8 +192,26 @@ module register_port (
   logic        clear_request_flag;
   logic        clear_response_flag;
 
-  assign request_sum  = {1'b0, request_count} + 33'(request_error[0]) + 33'(request_error[1]);
-  assign response_sum = {1'b0, response_count} + 33'(response_error[0]) + 33'(response_error[1]);
+  logic [1:0]  registered_request_error;
+  logic [1:0]  registered_response_error;
+
+  // Errors are flagged and counted one cycle after they occur. A response
+  // error comes from the in-use lookup late in its cycle, which leaves too
+  // little of it for the saturating add.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      registered_request_error  <= '0;
+      registered_response_error <= '0;
+    end else begin
+      registered_request_error  <= request_error;
+      registered_response_error <= response_error;
+    end
+  end
+
+  assign request_sum  = {1'b0, request_count}
+                      + 33'(registered_request_error[0]) + 33'(registered_request_error[1]);
+  assign response_sum = {1'b0, response_count}
+                      + 33'(registered_response_error[0]) + 33'(registered_response_error[1]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -202,8 +220,8 @@ module register_port (
       request_count  <= '0;
       response_count <= '0;
     end else begin
-      request_flag   <= (request_flag && !clear_request_flag) || (|request_error);
-      response_flag  <= (response_flag && !clear_response_flag) || (|response_error);
+      request_flag   <= (request_flag && !clear_request_flag) || (|registered_request_error);
+      response_flag  <= (response_flag && !clear_response_flag) || (|registered_response_error);
       request_count  <= request_sum[32] ? '1 : request_sum[31:0];
       response_count <= response_sum[32] ? '1 : response_sum[31:0];
     end
@@ -228,20 +246,21 @@ module register_port (
   logic [31:0] top_rdata;
   logic [31:0] status_word;
 
-  // The partitions leave a core reset two cycles after this logic, through
-  // the registered core_reset and their own reset flop. A link access is
-  // therefore held off until they are out of reset, or its reg_req would be
-  // lost and the access would wait for ever.
-  logic [2:0] settle_count;
+  // Accesses are held off for 40 cycles after a core reset. The partitions
+  // leave reset two cycles after this logic, so an earlier reg_req would be
+  // lost and the access would wait for ever. The cfg_clk side needs up to
+  // three of its cycles (about 30 core cycles) to reset request_level, so an
+  // earlier start could act on a power-up value of it.
+  logic [5:0] settle_count;
   logic       settled;
 
-  assign settled = settle_count == 3'd7;
+  assign settled = settle_count == 6'd40;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      settle_count <= 3'd0;
+      settle_count <= 6'd0;
     end else if (!settled) begin
-      settle_count <= settle_count + 3'd1;
+      settle_count <= settle_count + 6'd1;
     end
   end
 

@@ -42,7 +42,7 @@ module response_path
   localparam int TAG_PORT_BIT = HDR_TAG_LSB + TAG_INDEX_BITS;
 
   // ===========================================================================
-  // Cycle 4: arbitration and tag-table read
+  // Cycle 5: arbitration and tag-table read
   // ===========================================================================
   logic         stage_valid;
   logic [127:0] stage_flit;
@@ -109,7 +109,7 @@ module response_path
   end
 
   // ===========================================================================
-  // Cycle 5: tag check, host tag restore, release
+  // Cycle 6: tag check, host tag restore, release
   // ===========================================================================
   logic         drop_tail;
   logic         accepted;
