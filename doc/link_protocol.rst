@@ -178,9 +178,11 @@ sequence number is an error. On an error the receiver enters the drop state,
 in which:
 
 - it discards every sequenced packet except the one that ends the state;
-- its transmitter sends an IRTRY with START set at once, and again every 64
-  cycles, until the state ends; IRTRY packets take slots ahead of new
-  requests but after a replay in progress;
+- its transmitter sends an IRTRY with START set, and again while the state
+  lasts, with at least 64 cycles from one IRTRY's launch to the next (the
+  first after a receive reset included); IRTRY packets take slots ahead of
+  new requests but after a replay in progress, and one still waiting when
+  the state ends is not sent;
 - the state ends with the first packet that has a good CRC, REPLAY set and
   the expected sequence number; that packet is taken as usual.
 
@@ -200,8 +202,10 @@ current values and the CRC is computed anew. The first replayed packet has
 REPLAY set. The stored flits are not rewritten. New requests wait until the
 replay has caught up with the write pointer.
 
-The retry interval of 64 cycles is longer than the worst round trip, so a
-second IRTRY is only sent when the first replay did not arrive.
+The retry interval of 64 cycles, counted between launches, is longer than
+the worst round trip, so a second IRTRY is only sent when the first replay
+did not arrive. A replay starts or restarts only after the tail of the
+packet in flight.
 
 6 Tokens
 ========
@@ -209,7 +213,8 @@ second IRTRY is only sent when the first replay did not arrive.
 Only flits that take space in the other side's input buffer need a token: the
 router's RD and WR flits, which the cube stores, and the cube's RD_RS and
 WR_RS flits, which the router's receive buffer stores. NULL, IRTRY and
-training flits take none.
+training flits take none. A flit takes its token once, when it is first
+sent, and a replayed flit neither takes nor waits for one.
 
 Each side sends a running total of the entries it has freed, modulo 32, in the
 TOTAL field of every header and every tail, new or replayed. After a link
