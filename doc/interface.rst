@@ -265,6 +265,15 @@ Reset             Minimum length               Effect
 Responses that are in the router when only ``rx_rst_n`` falls are delivered.
 Requests that have not reached the cube are sent again by replay.
 
+A write whose header was taken before a core reset keeps its data flit at the
+port, as section 2.1 requires. The router takes that flit in the first cycle
+after the reset and discards it, so the host's framing is kept. Requests and
+responses in flight at a core reset are lost, and their tags with them.
+
+RETRAIN restarts a link without a reset. The cube then discards the link's
+requests, and their tags are not released, so RETRAIN must only be written
+while the link has no request outstanding.
+
 5 Where requests meet
 =====================
 
@@ -281,10 +290,11 @@ two links hold a response for one host port     the port's round-robin arbiter t
 a link's tag pool is empty                      that host port holds req_ready low until a
                                                 response frees a tag
 a route is missing                              the request is discarded and counted
-a route is changed during traffic               requests looked up after the write go to the
-                                                new link; earlier ones keep theirs, so one
-                                                host's requests to one cube may then meet out
-                                                of order
+a route is changed during traffic               requests looked up after ``csr_ack`` rises go to
+                                                the new link, earlier ones keep theirs, and
+                                                those looked up while the access is under way
+                                                may take either; one host's requests to one
+                                                cube may then meet out of order
 register writes during traffic                  routes as above; TOKEN_POOL at the next link
                                                 start; slips at the next boundary (flits in
                                                 between may fail CRC and are replayed)

@@ -131,9 +131,14 @@ of its control register. The steps are:
 4. Once the receiver is trained and has taken a NULL packet with a good CRC,
    the link is up. Requests are then sent, and only then.
 
-The cube follows the same steps. A cube that sees the training pattern after
-its link was up discards all requests, responses and tokens of that link,
-resets its sequence numbers and retry pointers, and trains again. This is the
+The router leads and the cube follows. The router sends the training
+pattern from every link start. The cube sends it only once its own receiver
+has trained on the router's pattern, and keeps sending it until it takes a
+good NULL. The router's receiver can therefore train only after the cube's
+has, and neither side stops the pattern while the other still needs it. A
+cube that sees the training pattern after its link was up discards all
+requests, responses and tokens of that link, resets its sequence numbers
+and retry pointers, and trains again. This is the
 link restart that follows a core reset of the router, because the router's
 tags and sequence state are gone.
 
