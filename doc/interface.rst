@@ -323,10 +323,10 @@ Figure                          Measurement
                                 less 6 for the receive path (capture, deskew,
                                 FIFO and synchronizer), which is at most 6
 ``token_return_cycles``         every run, worst response flit: cycles from
-                                three cycles before the host port takes it
-                                (the partition's rsp register and the top's
-                                two response stages) to the launch of the
-                                first tx UI whose total includes it; flits
-                                held by ``rsp_ready`` low or by the other
-                                link in those three cycles are left out
+                                four cycles before the host port takes it
+                                (the partition's rsp slot and the top's three
+                                response stages) to the launch of the first
+                                tx UI whose total includes it; flits held by
+                                ``rsp_ready`` low or by the other link in
+                                those four cycles are left out
 ==============================  ==============================================

@@ -520,17 +520,20 @@ any path through the crossbars that closes at ``core_clk``.
 --------------------
 
 The response path is counted in the Units document, section 2.4. A header
-popped from the FIFO in cycle 0 is in the ``rsp`` register in cycle 3, in the
-tag-table read and arbitration in cycle 4, in the host output register in
-cycle 5, and is seen at the host port in cycle 6. The latency is therefore 6
-cycles against the limit of 8. Arbitration uses bit 20 of the link tag,
+popped from the FIFO in cycle 0 is in the ``rsp`` slots in cycle 3, in the
+top's response queue in cycle 4, in the tag-table read and arbitration in
+cycle 5, in the host output register in cycle 6, and is seen at the host port
+in cycle 7. The latency is therefore 7 cycles against the limit of 8. The
+queue stage was added at placement, because each partition's ``rsp_ready``
+could not be a combinational grant over all four partitions' outputs within
+the partition's port budget. Arbitration uses bit 20 of the link tag,
 which carries the host port, so it needs no table read.
 
 6.2 Token return
 ----------------
 
 Token return is counted from the cycle in which an entry is freed (the
-cycle its flit enters the ``rsp`` register) to the launch of the first UI
+cycle its flit enters the ``rsp`` slots) to the launch of the first UI
 whose TOTAL includes it. The transmit pipeline stamps a flit every two
 cycles, and a freed entry is added into the total that is being stamped in
 the same cycle. The worst slot phase, an entry freed in the cycle after a

@@ -112,12 +112,16 @@ Cycle  Stage
 0      ``rx_link`` pops the header
 1      ``rx_link`` pops the tail flit (two-flit packets); CRC over the header
 2      CRC verdict; write into ``rx_buffer`` or its bypass
-3      buffer head into the ``rsp`` output register; the entry is freed here
-4      top: response arbitration on TAG bit 20, tag-table read
-5      top: host tag restored, host output register
+3      buffer head into the ``rsp`` output slots; the entry is freed here
+4      top: the partition's response queue takes the flit
+5      top: response arbitration on TAG bit 20, tag-table read
+6      top: host tag restored, host output register
 =====  ======================================================================
 
-The host port sees the header in cycle 6.
+The host port sees the header in cycle 7, one cycle inside the limit of 8.
+The queue at cycle 4 keeps each partition's ``rsp_ready`` on a flop, because
+a grant made straight from all four partitions' outputs could not meet the
+partition's port budget.
 
 3 Top units
 ===========
