@@ -19,8 +19,8 @@ own scripts.
 ====  ==========================  ========  ==========================  ======================
 ID    Failing case                Severity  Fix                         Status
 ====  ==========================  ========  ==========================  ======================
-R1    The host holds              serious   Only flits that take space  fixed in the
-      ``rsp_ready`` low until 12            in the other side's input   specification; test
+R1    The host holds              serious   Only flits that take space  fixed; passes
+      ``rsp_ready`` low until 12            in the other side's input   at commit 0bb3c85
       response flits fill the               buffer take a token. NULL,  in run ``errors``
       receive buffer while                  IRTRY and training flits
       writes fill the cube's                take none (Link protocol,
@@ -28,73 +28,73 @@ R1    The host holds              serious   Only flits that take space  fixed in
       zero, and the flit that
       would return tokens needs
       one itself.
-R2    The host drops a bad        serious   An IRTRY with a good CRC    fixed in the
-      packet and its IRTRY is               and START set is always     specification; test
+R2    The host drops a bad        serious   An IRTRY with a good CRC    fixed; passes
+      packet and its IRTRY is               and START set is always     at commit 0bb3c85
       corrupted, so the cube                acted on, even in the drop  in run ``errors``
       drops too. The dropping               state, and each side
       host then discards the                repeats its IRTRY every 64
       cube's IRTRY and both wait            cycles (Link protocol,
       forever.                              section 5.3).
-R3    An error 10 to 14 flits     serious   Replayed flits pass the     fixed in the
-      back makes a replay of 20             stamping and CRC stages     specification; test
+R3    An error 10 to 14 flits     serious   Replayed flits pass the     fixed; passes
+      back makes a replay of 20             stamping and CRC stages     at commit 0bb3c85
       to 28 cycles in which no              again with the current      in run ``errors``
       flit carries a fresh                  TOTAL and RRP (Link
       count, so a freed entry               protocol, section 5.4).
       returns its token after
       24 to 35 cycles.
-R4    In the worst slot phase     serious   A freed entry is added      fixed in the
-      the token misses the                  into the total in the       specification; test
+R4    In the worst slot phase     serious   A freed entry is added      fixed; passes
+      the token misses the                  into the total in the       at commit 0bb3c85
       header being stamped and              cycle it is stamped. The    in every run
       leaves on the tail after              path is counted at 5        (``token_return_cycles``)
       more than 7 cycles.                   cycles (section 6.2).
-R5    Depth 12 leaves the cube    serious   The loop is counted         fixed in the
-      3.5 to 6 cycles, not 8.               (20.5 cycles plus the       specification; test
+R5    Depth 12 leaves the cube    serious   The loop is counted         fixed; passes
+      3.5 to 6 cycles, not 8.               (20.5 cycles plus the       at commit 0bb3c85
       With 8 the link carries               cube's turnaround), the     in run ``workload``
       0.44 flit a cycle and the             cube model's turnaround is
       block 1.7 to 1.8.                     stated, and the depth must
                                             cover the loop (section
                                             6.3).
-R6    Headers from links 1 and    serious   The link tag carries the    fixed in the
-      3 reach arbitration in                host port in bit 20, so     specification; test
+R6    Headers from links 1 and    serious   The link tag carries the    fixed; passes
+      3 reach arbitration in                host port in bit 20, so     at commit 0bb3c85
       cycle 4, but their host               arbitration needs no table  in run ``latency``
       port is known only after              read (Interface, section
       the tag-table read of                 2.4).
       cycle 5.
-R7    The kit's retry-buffer      serious   The project writes its own  fixed in the
-      model ORs each write into             macro models, which         specification; test
+R7    The kit's retry-buffer      serious   The project writes its own  fixed; passes
+      model ORs each write into             macro models, which         at commit 0bb3c85
       the old word and drives X             overwrite and hold their    in run ``errors`` and
       when idle, so every replay            output (section 1.2).       the four-state reset
       after 256 flits fails CRC.                                        simulation
-R8    With both Gray pointers at  serious   Each side's reset is        fixed in the
-      13, ``rx_rst_n`` alone                carried into the other,     specification; test
+R8    With both Gray pointers at  serious   Each side's reset is        fixed; passes
+      13, ``rx_rst_n`` alone                carried into the other,     at commit 0bb3c85
       zeroes the write pointer              both are held until both    in run ``resets``
       and the reader sees 3                 are released, and the
       phantom entries.                      minimum lengths cover the
                                             pointer synchronizers
                                             (section 1.5).
 R9    At SS the RVT launch stage  serious   SLVT launch cells on one    fixed in the
-      needs about 60 ps of a                leaf buffer, the window     specification; test
-      window, and at the top the            signed in flat timing,      in the per-lane report
-      partition's lumped arcs               views written without
+      needs about 60 ps of a                leaf buffer, the window     specification; the
+      window, and at the top the            signed in flat timing,      per-lane report is
+      partition's lumped arcs               views written without       not yet run (open)
       add about 0.2 ``P``.                  ``set_driving_cell``
                                             (section 5.2).
-R10   The 52% outline at 3:1 is   serious   Channels may shrink to      fixed in the
-      397 x 132 um and leaves an            abutment and the aspect to  specification; test
-      80 um band, short of the              2.8. The outline is         in the floorplan check
-      upright 84 um retry                   derived at RTL freeze, and
+R10   The 52% outline at 3:1 is   serious   Channels may shrink to      fixed; the floorplan
+      397 x 132 um and leaves an            abutment and the aspect to  check passes (run
+      80 um band, short of the              2.8. The outline is         cube_router-03: band
+      upright 84 um retry                   derived at RTL freeze, and  98.3 um at 52.9%)
       buffer and its halos.                 a miss of 52% is listed
                                             with its cause (section
                                             2.1).
 R11   A tag macro's Liberty       minor     Macro clocks are gated by   fixed in the
-      gives 5.7 mW with both                their enables, and the IR   specification; test
-      clocks running, against               analysis carries the        in the workload's power
-      the 2 mW of the IR basis.             larger of the basis and     report and the IR check
+      gives 5.7 mW with both                their enables, and the IR   specification; power
+      clocks running, against               analysis carries the        and IR not yet run
+      the 2 mW of the IR basis.             larger of the basis and     (open)
                                             the workload's figure
                                             (section 4).
 R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed in the
-      one input depends on the              arcs have fixed             specification; test
-      state of the other, and               conditions, and the window  in the per-lane report
-      ``tx_clk`` alternates                 of each edge is derived
+      one input depends on the              arcs have fixed             specification; the
+      state of the other, and               conditions, and the window  per-lane report is
+      ``tx_clk`` alternates                 of each edge is derived     not yet run (open)
       between those states, so              from Liberty (section
       data minus clock misses               5.2).
       the window once OCV is
@@ -114,8 +114,8 @@ listed below.
 ====  ==========================  ========  ==========================  ======================
 ID    Failing case                Severity  Fix                         Status
 ====  ==========================  ========  ==========================  ======================
-S1    A receive reset cleared     serious   Sequence state and the      fixed in the
-      the sequence number and               return pointer are cleared  specification; test
+S1    A receive reset cleared     serious   Sequence state and the      fixed; passes
+      the sequence number and               return pointer are cleared  at commit 0bb3c85
       return pointer that the               only by core reset or a     in run ``resets``
       cube still relied on, so              link start. A receive
       the next packets failed               reset ends in the drop
@@ -123,8 +123,8 @@ S1    A receive reset cleared     serious   Sequence state and the      fixed in
       ever.                                 replay from the kept
                                             pointer (Link protocol,
                                             section 4.3).
-S2    After a core reset alone    serious   A core reset restarts the   fixed in the
-      the cube's old responses              link with the training      specification; test
+S2    After a core reset alone    serious   A core reset restarts the   fixed; passes
+      the cube's old responses              link with the training      at commit 0bb3c85
       could answer new requests             pattern, which makes the    in run ``resets``
       that reused their tags.               cube discard its old
                                             state. No request is taken
@@ -134,24 +134,28 @@ S2    After a core reset alone    serious   A core reset restarts the   fixed in
                                             discarded (Link protocol,
                                             section 4.2; Interface,
                                             section 2.4).
-S3    Return tokens were lost     serious   Every header and tail       fixed in the
-      when a flit carrying them             carries a running token     specification; test
+S3    Return tokens were lost     serious   Every header and tail       fixed; passes
+      when a flit carrying them             carries a running token     at commit 0bb3c85
       was dropped and not                   total modulo 32, so a       in run ``errors``
       replayed.                             dropped or repeated flit
                                             loses nothing (Link
                                             protocol, section 6).
-S4    Stored slips did not        serious   The boundary's UI offset    fixed in the
-      restore the flit boundary             is kept with the slips,     specification; test
+S4    Stored slips did not        serious   The boundary's UI offset    fixed; passes
+      restore the flit boundary             is kept with the slips,     at commit 0bb3c85
       after a receive reset, so             and the two ``rx_clk``      in run ``resets``
       the link never framed                 phases are searched until
       again.                                four packets pass CRC
                                             (Link protocol, section
                                             4.3).
-S5    An asynchronously           serious   The reset synchronizer's    fixed in the
-      asserting reset reached               output passes two more      specification; test
+S5    An asynchronously           serious   The reset synchronizer's    fixed; passes
+      asserting reset reached               output passes two more      at commit 0bb3c85
       running core logic as an              plain flops, so assertion   in run ``resets``
       untimed data signal.                  is synchronous too (Units,
                                             section 1).
 ====  ==========================  ========  ==========================  ======================
 
-The status of each row is updated once the runs have been made.
+The status of each row gives the run that shows the fix. Bench runs were
+made in Verilator and in the simulator at the commit named. A third set of
+findings came from the protocol models. The Model findings document lists
+them, and the fault they found (M1, retry requests spaced at the receiver)
+was fixed at commit fc2d8d8.
