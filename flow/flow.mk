@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : synthesis through placement for both levels
+# flow.mk : synthesis to layout and views for both levels
 # =============================================================================
 
 ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -36,6 +36,9 @@ MACRO_LIBS  := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
 FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
+TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,cts_setup.tcl cts_repair.tcl window_report.tcl)
+TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl)
+PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS),$(FLOW_SCRIPTS))
 
 # -----------------------------------------------------------------------------
 # Content hashes
@@ -46,6 +49,15 @@ define content_hash
 	@mkdir -p $(dir $@)
 	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Settings from the clock tree on are cut off the level's config.mk before
+# the floorplan and placement hash it, so that a later stage's setting does
+# not start them again.
+define early_config
+	@mkdir -p $(dir $(2))
+	@sed '/^# Clock tree/,$$d' $(1) > $(2).new
+	@if cmp -s $(2).new $(2); then rm $(2).new; else mv $(2).new $(2); fi
 endef
 
 .PHONY: FORCE
@@ -85,7 +97,8 @@ $(1)/placed.odb: $(1)/place.hash
 	  PICTURE_DEF=$(1)/placed.def PICTURE_PNG=$(1)/placed.png
 
 $(1)/place.hash: $(1)/floorplan.odb FORCE
-	$$(call content_hash,$(1)/floorplan.odb $(ROOT)/flow/$(2)/config.mk $(FLOW_SCRIPTS),$(THREADS))
+	$$(call early_config,$(ROOT)/flow/$(2)/config.mk,$(1)/early_config.mk)
+	$$(call content_hash,$(1)/floorplan.odb $(1)/early_config.mk $(PLACE_SCRIPTS),$(THREADS))
 endef
 
 $(eval $(call orfs_level,$(LINK),cube_link,LINK))
@@ -119,13 +132,17 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 # The partition's outline is a quarter of the top's, so it also reads the
 # top's synthesized area. The top reads the partition's abstract.
 $(LINK)/floorplan.hash: $(LINK)/synth.v $(TOP)/synth.v FORCE
+	$(call early_config,$(ROOT)/flow/cube_link/config.mk,$(LINK)/early_config.mk)
 	$(call content_hash,$(LINK)/synth.v $(LINK)/synth.sdc $(TOP)/synth_area.txt \
-	  $(ROOT)/flow/cube_link/config.mk $(FLOW_SCRIPTS),$(THREADS))
+	  $(LINK)/early_config.mk $(PLACE_SCRIPTS),$(THREADS))
 
-$(TOP)/floorplan.hash: $(TOP)/synth.v $(LINK)/abstract.stamp FORCE
+# The top takes whichever abstract the partition wrote last, so that a run of
+# the top never restarts the partition's own stages.
+$(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
+	$(call early_config,$(ROOT)/flow/cube_router/config.mk,$(TOP)/early_config.mk)
 	$(call content_hash,$(TOP)/synth.v $(TOP)/synth.sdc $(LINK)/synth_area.txt $(LINK)/cube_link.lef \
 	  $(LINK)/cube_link_slow.lib $(LINK)/cube_link_fast.lib \
-	  $(ROOT)/flow/cube_router/config.mk $(FLOW_SCRIPTS),$(THREADS))
+	  $(TOP)/early_config.mk $(PLACE_SCRIPTS),$(THREADS))
 
 # -----------------------------------------------------------------------------
 # Partition abstract
@@ -143,9 +160,100 @@ $(LINK)/abstract.stamp: $(LINK)/abstract.hash
 	touch $@
 
 # -----------------------------------------------------------------------------
+# Partition layout: clock tree, routing, GDS
+# -----------------------------------------------------------------------------
+# Each stage restarts the stock flow from the database of the stage before.
+LINK_REPORT = $(LINK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/stage_report.tcl REPORT_DIR=$(LINK)
+LINK_PICTURE = $(LINK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
+  QT_QPA_PLATFORM=offscreen
+
+$(LINK)/cts.hash: $(LINK)/placed.odb FORCE
+	$(call content_hash,$(LINK)/placed.odb $(ROOT)/flow/cube_link/config.mk $(TREE_SCRIPTS) \
+	  $(ROOT)/flow/scripts/stage_report.tcl $(ROOT)/constraints/cube_link_shift.sdc,$(THREADS))
+
+$(LINK)/cts.odb: $(LINK)/cts.hash
+	$(LINK_ORFS) do-cts
+	$(LINK_REPORT) RUN_LOG_NAME_STEM=cts_report REPORT_STAGE=4_cts REPORT_SDC=4_cts.sdc REPORT_NAME=cts \
+	  REPORT_CLOCKS=1
+	for corner in slow fast; do \
+	  $(LINK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/window_report.tcl RUN_LOG_NAME_STEM=cts_window_$$corner \
+	    CORNERS=$$corner REPORT_STAGE=4_cts REPORT_SDC=4_cts.sdc REPORT_DIR=$(LINK) REPORT_NAME=cts \
+	    || exit 1; \
+	done
+	$(LINK_PICTURE) RUN_LOG_NAME_STEM=cts_picture PICTURE_DEF=$(LINK)/cts.def PICTURE_PNG=$(LINK)/cts.png
+	cp $(LINK_RESULTS)/4_cts.odb $@
+
+$(LINK)/grt.hash: $(LINK)/cts.odb FORCE
+	$(call content_hash,$(LINK)/cts.odb $(ROOT)/flow/cube_link/config.mk,$(THREADS))
+
+$(LINK)/grt.odb: $(LINK)/grt.hash
+	$(LINK_ORFS) do-5_1_grt
+	cp $(LINK_RESULTS)/../../../../reports/asap7/cube_link/base/congestion.rpt $(LINK)/grt_congestion.rpt
+	$(LINK_REPORT) RUN_LOG_NAME_STEM=grt_report REPORT_STAGE=5_1_grt REPORT_SDC=5_1_grt.sdc REPORT_NAME=grt \
+	  REPORT_CLOCKS=1 REPORT_PARASITICS=global_routing
+	cp $(LINK_RESULTS)/5_1_grt.odb $@
+
+$(LINK)/route.hash: $(LINK)/grt.odb FORCE
+	$(call content_hash,$(LINK)/grt.odb $(ROOT)/flow/cube_link/config.mk,$(THREADS))
+
+$(LINK)/routed.odb: $(LINK)/route.hash
+	$(LINK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(LINK_RESULTS)/../../../../reports/asap7/cube_link/base/5_route_drc.rpt $(LINK)/route_drc.rpt
+	cp $(LINK_RESULTS)/5_route.odb $@
+
+$(LINK)/final.hash: $(LINK)/routed.odb FORCE
+	$(call content_hash,$(LINK)/routed.odb $(ROOT)/flow/cube_link/config.mk,$(THREADS))
+
+$(LINK)/final.gds: $(LINK)/final.hash
+	$(LINK_ORFS) do-finish do-gds
+	cp $(LINK_RESULTS)/6_final.odb $(LINK)/final.odb
+	cp $(LINK_RESULTS)/6_final.def $(LINK)/final.def
+	$(LINK_REPORT) RUN_LOG_NAME_STEM=final_report REPORT_STAGE=6_final REPORT_SDC=6_final.sdc \
+	  REPORT_NAME=final_stage REPORT_CLOCKS=1 REPORT_PARASITICS=extraction
+	for corner in slow fast; do \
+	  $(LINK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/window_report.tcl RUN_LOG_NAME_STEM=final_window_$$corner \
+	    CORNERS=$$corner REPORT_STAGE=6_final REPORT_SDC=6_final.sdc REPORT_DIR=$(LINK) REPORT_NAME=final \
+	    REPORT_PARASITICS=extraction || exit 1; \
+	done
+	$(LINK_PICTURE) RUN_LOG_NAME_STEM=final_picture PICTURE_DEF=$(LINK)/final.def PICTURE_PNG=$(LINK)/final.png
+	cp $(LINK_RESULTS)/6_final.gds $@
+
+# Views of the routed partition, one corner a session, from the SDC without
+# port drivers.
+$(LINK)/views.hash: $(LINK)/final.gds FORCE
+	$(call content_hash,$(LINK)/final.odb $(ROOT)/flow/scripts/abstract.tcl $(LINK_SDC),$(THREADS))
+
+$(LINK)/views.stamp: $(LINK)/views.hash
+	for corner in slow typical fast; do \
+	  PORT_DRIVERS=0 $(LINK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner ABSTRACT_STAGE=6_final \
+	    ABSTRACT_SDC=$(LINK_SDC) ABSTRACT_DIR=$(LINK) ABSTRACT_PARASITICS=extraction || exit 1; \
+	done
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Top layout: clock tree
+# -----------------------------------------------------------------------------
+TOP_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/stage_report.tcl REPORT_DIR=$(TOP)
+TOP_PICTURE = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
+  QT_QPA_PLATFORM=offscreen
+
+$(TOP)/cts.hash: $(TOP)/placed.odb FORCE
+	$(call content_hash,$(TOP)/placed.odb $(ROOT)/flow/cube_router/config.mk $(TOP_TREE_SCRIPTS) \
+	  $(ROOT)/flow/scripts/stage_report.tcl,$(THREADS))
+
+$(TOP)/cts.odb: $(TOP)/cts.hash
+	$(TOP_ORFS) do-cts
+	$(TOP_REPORT) RUN_LOG_NAME_STEM=cts_report REPORT_STAGE=4_cts REPORT_SDC=4_cts.sdc REPORT_NAME=cts \
+	  REPORT_CLOCKS=1
+	$(TOP_PICTURE) RUN_LOG_NAME_STEM=cts_picture PICTURE_DEF=$(TOP)/cts.def PICTURE_PNG=$(TOP)/cts.png
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: synth-link floorplan-link place-link abstract-link synth-top floorplan-top place-top
+.PHONY: cts-link grt-link route-link final-link views-link cts-top
 
 synth-link:     $(LINK)/synth.v
 floorplan-link: $(LINK)/floorplan.odb
@@ -154,3 +262,9 @@ abstract-link:  $(LINK)/abstract.stamp
 synth-top:      $(TOP)/synth.v
 floorplan-top:  $(TOP)/floorplan.odb
 place-top:      $(TOP)/placed.odb
+cts-link:       $(LINK)/cts.odb
+grt-link:       $(LINK)/grt.odb
+route-link:     $(LINK)/routed.odb
+final-link:     $(LINK)/final.gds
+views-link:     $(LINK)/views.stamp
+cts-top:        $(TOP)/cts.odb

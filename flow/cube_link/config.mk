@@ -24,6 +24,7 @@ export CORNER               = WC
 export CORNERS              = slow fast
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES)
 
 # The SRAM outlines are read only for the plan of the whole block.
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -50,6 +51,27 @@ export IO_PLACER_V          = M5
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.66
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/pin_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TX_PORT_BUFFER       = BUFx4f_ASAP7_75t_SL
+export TNS_END_PERCENT      = 100
 export SKIP_REPORT_METRICS  = 1
 export HOLD_SLACK_MARGIN    = 15
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TX_LEAF_BUFFER         = BUFx24_ASAP7_75t_L
+export TX_ROOT_BUFFER         = BUFx12f_ASAP7_75t_L
+export TX_LEAF_COUNT          = 2
+export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
+export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_link_shift.sdc
+
+# -----------------------------------------------------------------------------
+# Routing and views
+# -----------------------------------------------------------------------------
+export ABSTRACT_SOURCE        = 6_final

@@ -56,6 +56,19 @@ export IO_PLACER_V          = M5
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_link_ports.tcl
+export POST_RESIZE_TCL      = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SKIP_REPORT_METRICS  = 1
 export HOLD_SLACK_MARGIN    = 15
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Skew is bounded below the plan's 100 ps, so that the routing's share and
+# the partitions' spread fit under it.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts_repair.tcl
+export CTS_ARGS               = -max_skew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc

@@ -6,9 +6,30 @@
 # output. The SDC has no set_driving_cell, which would count the port's
 # driver into every arc.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ABSTRACT_STAGE).odb $::env(ABSTRACT_SDC)
 
-estimate_parasitics -placement
+# -----------------------------------------------------------------------------
+# Placed partition
+# -----------------------------------------------------------------------------
+if {![info exists ::env(ABSTRACT_PARASITICS)]} {
+  load_design $::env(ABSTRACT_STAGE).odb $::env(ABSTRACT_SDC)
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Routed partition
+# -----------------------------------------------------------------------------
+# The constraints are read after extraction and with the tree marked built,
+# so the south budgets count from the tree's mean arrival.
+if {[info exists ::env(ABSTRACT_PARASITICS)]} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  set ::clock_tree_built 1
+  read_sdc $::env(ABSTRACT_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)

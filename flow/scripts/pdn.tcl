@@ -28,7 +28,8 @@ if {!$is_top} {
 # Top: rails to M9, M8 and M9 carrying power
 # -----------------------------------------------------------------------------
 # The via arrays between M6 and M7 and between M8 and M9 get a cut pitch, as
-# pdngen's default spacing breaks the deck's via rules there.
+# pdngen's default spacing breaks the deck's via rules there. Straps that run
+# the whole outline on M8 and M9 need 1 um between VDD and VSS.
 if {$is_top} {
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -36,8 +37,8 @@ if {$is_top} {
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -134,10 +134,18 @@ for {set spare [expr {$chain_count - [llength $roots]}]} {$spare > 0} {incr spar
 # Order by location
 # -----------------------------------------------------------------------------
 # Each tree's flip-flops are cut into upright stripes of equal count, one a
-# chain, and each stripe is walked in rows of alternating direction. Rising-
-# edge flip-flops come first and falling-edge ones last, so that no lockup
-# latch is needed.
+# chain, and each stripe is walked in rows of alternating direction. Falling-
+# edge flip-flops come after rising-edge ones at the top, so that no lockup
+# latch is needed. scan_in and scan_out are timed on the rising edge, so in
+# a partition, whose falling-edge flip-flops all sit at the north pins, the
+# chain climbs the west half of its stripe on rising-edge flip-flops, takes
+# the falling-edge ones and comes down the east half.
 set row_height 5.0
+
+# In a partition the rows are walked from north to south, so that each chain
+# ends at the south edge beside its scan_out pin and never on a cell fixed
+# at the north pins, whose output cannot be buffered.
+set ::walk_south [expr {!$is_top}]
 
 proc serpentine {insts row_height} {
   set keyed {}
@@ -148,8 +156,14 @@ proc serpentine {insts row_height} {
     lappend keyed [list $row $key $inst]
   }
   set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
+  set keyed [lsort -integer -index 0 {*}[expr {$::walk_south ? {-decreasing} : {}}] $keyed]
   return [lmap item $keyed {lindex $item 2}]
+}
+
+proc hop {from to} {
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
 }
 
 set chains {}
@@ -167,9 +181,27 @@ foreach root $roots {
     set stripe [lrange $by_x $first $last]
     set rising  [lsearch -all -inline -regexp [lmap inst $stripe {list [[$inst getMaster] getName] $inst}] {^SDFH}]
     set falling [lsearch -all -inline -regexp [lmap inst $stripe {list [[$inst getMaster] getName] $inst}] {^SDFL}]
-    set order [concat \
-      [serpentine [lmap item $rising {lindex $item 1}] $row_height] \
-      [serpentine [lmap item $falling {lindex $item 1}] $row_height]]
+    set rising  [lmap item $rising {lindex $item 1}]
+    set falling [lmap item $falling {lindex $item 1}]
+    if {$::walk_south} {
+      set half [expr {[llength $rising] / 2}]
+      set climb   [lreverse [serpentine [lrange $rising 0 [expr {$half - 1}]] $row_height]]
+      set descent [serpentine [lrange $rising $half end] $row_height]
+      set falling [serpentine $falling $row_height]
+      # The falling-edge flip-flops are walked in whichever direction gives
+      # the shorter hops at both joins, because a launch flop's output
+      # cannot be buffered and a long hop slows its lane.
+      if {[llength $falling] > 0 && [llength $climb] > 0 && [llength $descent] > 0} {
+        set ahead [expr {[hop [lindex $climb end] [lindex $falling 0]] + [hop [lindex $falling end] [lindex $descent 0]]}]
+        set back  [expr {[hop [lindex $climb end] [lindex $falling end]] + [hop [lindex $falling 0] [lindex $descent 0]]}]
+        if {$back < $ahead} {
+          set falling [lreverse $falling]
+        }
+      }
+      set order [concat $climb $falling $descent]
+    } else {
+      set order [concat [serpentine $rising $row_height] [serpentine $falling $row_height]]
+    }
 
     # A chain never ends on a synchronizer's first stage.
     for {set back [expr {[llength $order] - 1}]} {$back >= 0} {incr back -1} {

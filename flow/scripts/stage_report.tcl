@@ -5,6 +5,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_SDC)
 
+set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
+set clocks     [expr {[info exists ::env(REPORT_CLOCKS)] && $::env(REPORT_CLOCKS)}]
+
 set out_dir $::env(REPORT_DIR)
 set name    $::env(REPORT_NAME)
 set block   [ord::get_db_block]
@@ -22,15 +25,35 @@ foreach inst [$block getInsts] {
     break
   }
 }
-if {$placed} {
-  estimate_parasitics -placement
+if {$clocks} {
+  set_propagated_clock [all_clocks]
+}
+if {!$placed} {
+  set parasitics none
+} elseif {$parasitics eq "extraction"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+} else {
+  estimate_parasitics -$parasitics
 }
 
 set timing [open $out_dir/${name}_timing.rpt w]
-puts $timing "parasitics [expr {$placed ? {placement estimate} : {none}}]"
+puts $timing "parasitics $parasitics"
 close $timing
 report_worst_slack -max >> $out_dir/${name}_timing.rpt
 report_tns -max >> $out_dir/${name}_timing.rpt
+if {$clocks} {
+  report_worst_slack -min >> $out_dir/${name}_timing.rpt
+  report_tns -min >> $out_dir/${name}_timing.rpt
+  set clock_report [open $out_dir/${name}_clocks.rpt w]
+  close $clock_report
+  foreach corner $::env(CORNERS) {
+    report_clock_latency -scenes $corner >> $out_dir/${name}_clocks.rpt
+    report_clock_skew -scenes $corner >> $out_dir/${name}_clocks.rpt
+    report_clock_skew -hold -scenes $corner >> $out_dir/${name}_clocks.rpt
+  }
+  report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+    >> $out_dir/${name}_hold.rpt
+}
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
   >> $out_dir/${name}_timing.rpt
 
@@ -41,16 +64,25 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set die  [$block getDieArea]
 
+# Decaps and fillers are left out of utilization, and taps out of the cell
+# count.
 set cell_area  0.0
 set block_area 0.0
+set fill_area  0.0
+set logic      0
 set counts {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   if {[$master getType] eq "BLOCK"} {
     set block_area [expr {$block_area + $area}]
+  } elseif {[regexp {^(DECAP|FILLER)} [$master getName]]} {
+    set fill_area [expr {$fill_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+    if {![regexp {^TAPCELL} [$master getName]]} {
+      incr logic
+    }
   }
   set kind [$master getName]
   regsub {x[0-9p]+(DC)?_ASAP7_75t_.*$|_ASAP7_75t_.*$} $kind {} kind
@@ -64,6 +96,8 @@ puts $utilization [format "core_area_um2   %.1f" $core_area]
 puts $utilization [format "cell_area_um2   %.1f" $cell_area]
 puts $utilization [format "block_area_um2  %.1f" $block_area]
 puts $utilization [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $block_area) / $core_area}]]
+puts $utilization [format "fill_area_um2   %.1f" $fill_area]
+puts $utilization [format "cells           %d" $logic]
 puts $utilization [format "instances       %d" [llength [$block getInsts]]]
 close $utilization
 

@@ -1,0 +1,184 @@
+# =============================================================================
+# pin_cells.tcl : rx capture and tx launch cells at their pins
+# =============================================================================
+
+# Runs before the first global placement. Each lane's cells are stacked in the rows
+# under its north pin and fixed there, so the placer and repairs leave them.
+set block [ord::get_db_block]
+set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set ::pin_rows {}
+foreach row [$block getRows] {
+  lappend ::pin_rows [list [lindex [$row getOrigin] 1] $row]
+}
+set ::pin_rows [lmap item [lsort -integer -decreasing -index 0 $::pin_rows] {lindex $item 1}]
+
+# Fixed cells (taps) of the top rows, as x ranges by row index
+set ::fixed_spans {}
+set lowest [lindex [[lindex $::pin_rows 7] getOrigin] 1]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] < $lowest} {
+    continue
+  }
+  for {set index 0} {$index < 8} {incr index} {
+    if {[lindex [[lindex $::pin_rows $index] getOrigin] 1] == [$box yMin]} {
+      dict lappend ::fixed_spans $index [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc pin_x {bterm} {
+  set box [$bterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Cells wanted in a row, as {x_centre inst}, by row index
+set ::wanted {}
+
+proc want_at_pin {inst x row_index} {
+  dict lappend ::wanted $row_index [list $x $inst]
+}
+
+# Moves a left edge out of any tap that it overlaps, to the given side
+proc clear_taps {left width row_index side} {
+  if {![dict exists $::fixed_spans $row_index]} {
+    return $left
+  }
+  foreach span [dict get $::fixed_spans $row_index] {
+    lassign $span span_left span_right
+    if {$left < $span_right && $left + $width > $span_left} {
+      set left [expr {$side eq "right" ? $span_right : $span_left - $width}]
+    }
+  }
+  return $left
+}
+
+# Each row is packed from the west in pin order, then pushed back from the
+# east edge, so cells stay on sites, clear of taps and of each other.
+proc place_wanted {} {
+  dict for {row_index items} $::wanted {
+    set row   [lindex $::pin_rows $row_index]
+    set site  [[$row getSite] getWidth]
+    set box   [$row getBBox]
+    set x0    [$box xMin]
+    set items [lsort -integer -index 0 $items]
+
+    set lefts {}
+    set cursor $x0
+    foreach item $items {
+      lassign $item x inst
+      set width [[$inst getMaster] getWidth]
+      set left [expr {max($cursor, $x - $width / 2)}]
+      set left [expr {$x0 + (($left - $x0 + $site - 1) / $site) * $site}]
+      set left [clear_taps $left $width $row_index right]
+      lappend lefts $left
+      set cursor [expr {$left + $width}]
+    }
+
+    set limit [$box xMax]
+    for {set index [expr {[llength $items] - 1}]} {$index >= 0} {incr index -1} {
+      set inst  [lindex $items $index 1]
+      set width [[$inst getMaster] getWidth]
+      set left  [lindex $lefts $index]
+      if {$left + $width > $limit} {
+        set left [expr {$x0 + (($limit - $width - $x0) / $site) * $site}]
+        set left [clear_taps $left $width $row_index left]
+        lset lefts $index $left
+      }
+      set limit $left
+    }
+
+    foreach item $items left $lefts {
+      set inst [lindex $item 1]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [lindex [$row getOrigin] 1]
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Receive capture flops
+# -----------------------------------------------------------------------------
+# Rising-edge flop in the top row, falling-edge flop below it
+set captured 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^rx_data\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set x [pin_x $bterm]
+  set flops {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend flops [list [regexp {^SDFL} [[$inst getMaster] getName]] $inst]
+    }
+  }
+  foreach item [lsort -integer -index 0 $flops] {
+    want_at_pin [lindex $item 1] $x [lindex $item 0]
+    incr captured
+  }
+}
+puts "pin_cells: $captured capture flops at the rx pins"
+
+# -----------------------------------------------------------------------------
+# Transmit launch cluster
+# -----------------------------------------------------------------------------
+# Merge cell and port buffer in the top row, the four launch flops in the
+# four rows below, in the order of the merge's inputs. Sign-off wants a
+# buffer at every port that switches, so each merge drives its port through
+# an SLVT buffer of its own, the same in every lane and in tx_clk.
+set buffer_master [[ord::get_db] findMaster $::env(TX_PORT_BUFFER)]
+set launched 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^tx_(data\[|clk$)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [driver_iterm [$bterm getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set merge [$driver getInst]
+  set x [pin_x $bterm]
+
+  regsub -all {\W+} [$bterm getName] _ stem
+  set stem [string trimright $stem _]
+  set merge_net [odb::dbNet_create $block ${stem}_merge]
+  set buffer [odb::dbInst_create $block $buffer_master ${stem}_buffer]
+  $merge setDoNotTouch 0
+  $driver disconnect
+  $driver connect $merge_net
+  [$buffer findITerm A] connect $merge_net
+  [$buffer findITerm Y] connect [$bterm getNet]
+  want_at_pin $buffer [expr {$x + [$buffer_master getWidth] / 2 + 20}] 0
+  want_at_pin $merge [expr {$x - [[$merge getMaster] getWidth] / 2 - 20}] 0
+
+  set row_index 1
+  foreach pin {A1 B1 A2 B2} {
+    set net [[$merge findITerm $pin] getNet]
+    set flop_iterm [driver_iterm $net]
+    if {$flop_iterm eq "NULL" || ![[[$flop_iterm getInst] getMaster] isSequential]} {
+      error "pin_cells: [$bterm getName] merge input $pin has no launch flop"
+    }
+    want_at_pin [$flop_iterm getInst] $x $row_index
+    incr row_index
+    incr launched
+  }
+}
+puts "pin_cells: $launched launch flops at the tx pins"
+
+place_wanted
