@@ -13,16 +13,27 @@ ideal clocks, and treat the typical-only SRAM views as estimates.
 The table below gives, for each run, the stage reached and its figures. A
 dash means the stage does not give that figure.
 
-=====================  =========  ===========  ========  ==========  =======  ========  ===  =======  =========
-Run                    Level      Stage        WNS (ps)  TNS (ps)    Hold     Overflow  DRC  Cells    Area (um2)
-=====================  =========  ===========  ========  ==========  =======  ========  ===  =======  =========
-synthesis-01           cube_link  synthesis    -996      -262,666    --       --        --   23,690   3,860
-synthesis-02           cube_link  synthesis    met (1)   --          --       --        --   19,886   3,325
-synthesis-02           top        synthesis    -56 (2)   --          --       --        --   20,676   9,437
-cube_link-01-placed    cube_link  placement    -166 (3)  -4,623      --       --        --   22,718   3,975
-=====================  =========  ===========  ========  ==========  =======  ========  ===  =======  =========
+=======================  ==========  ===========  =========  =========  =========  ========  ===  =======  =========
+Run                      Level       Stage        WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC  Cells    Area (um2)
+=======================  ==========  ===========  =========  =========  =========  ========  ===  =======  =========
+synthesis-01             cube_link   synthesis    -996       -262,666   --         --        --   23,690   3,860
+synthesis-02             cube_link   synthesis    met (1)    --         --         --        --   19,886   3,325
+synthesis-02             top         synthesis    -56 (2)    --         --         --        --   20,676   9,437
+cube_link-01             cube_link   placement    -166 (3)   -4,623     --         --        --   22,718   3,975
+cube_link-02-placed      cube_link   placement    -102 (4)   -3,035     --         --        --   22,282   3,877
+cube_link-03-clock-tree  cube_link   clock tree   -69.4 (5)  -2,034     -56.2 (5)  --        --   25,785   4,188
+cube_link-04-routed      cube_link   routed       -68.5 (5)  -2,049     -54.8 (5)  0         0    26,055   4,225
+cube_router-01           top         placement    -33 (6)    --         --         --        --   35,316   --
+cube_router-03-placed    top         placement    +56.5 (6)  --         --         --        --   37,199   --
+cube_router-04           top         clock tree   -83.4 (6)  --         -112.5     --        --   38,245   --
+=======================  ==========  ===========  =========  =========  =========  ========  ===  =======  =========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
 the tx window, which is judged after the clock tree, missed. (2) The
 synthesis estimate of the layout. (3) Before the last change to the request
 ready path; the rx and tx window paths with ideal clocks are in this figure.
+(4) The tx window with ideal clocks; core register paths +70 ps. (5) Only
+the tx window fails; core register paths +50 ps routed, rx window met in
+every lane at SS and FF. (6) Register and port-budget paths only; the scan
+chain ends in functional mode and the link lanes are left out (see the
+record). Cells at the top are its own, without the partitions and taps.
