@@ -15,6 +15,7 @@ reset=$6
 libs=$7
 boxes=$8
 shift 8
+threads=${EQUIV_THREADS:-6}
 
 # eqcheck refuses paths through links and inputs in its own folder.
 rm -rf "$work"
@@ -31,10 +32,12 @@ for lib in $libs; do
 done
 
 # Scan outputs are taken off both sides, as the stitched chains drive them.
-gatesyn ref --top "$top" "${lib_flags[@]}" "${box_flags[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" --threads "$threads" "${lib_flags[@]}" "${box_flags[@]}" --remove-port scan_out \
   -o in/ref.v "$@"
-sed -e 's/^\(\s*\)output\(.*\) scan_out;/\1wire\2 scan_out;/' \
-    -e '/^module /,/);/s/,\s*scan_out\b//' "$netlist" > in/net.v
+# The port list may put scan_out on a line of its own, so the header is
+# edited as a whole.
+perl -0777 -pe 's/^(\s*)output(.*?) scan_out;/$1wire$2 scan_out;/m;
+                s/(module\s+\w+\s*\([^;]*?),\s*scan_out\b/$1/s' "$netlist" > in/net.v
 cp -r "$stages" in/stages
 
 quoted_libs=$(printf "'%s', " $libs)
@@ -43,6 +46,7 @@ sed -e "s|@TOP@|$top|g" \
     -e "s|@LIBS@|${quoted_libs%, }|" \
     -e "s|@CLOCKS@|${quoted_clocks%, }|" \
     -e "s|@RESET@|${reset/=/: }|" \
+    -e "s|@THREADS@|$threads|" \
     "$here/job.yaml.in" > job.yaml
 
 eqcheck --config job.yaml
