@@ -167,10 +167,9 @@ set_max_delay $rx_period   -ignore_clock_latency -from [get_ports {rx_rst_n0 rx_
 # =============================================================================
 # The chains hold in this mode, so the chain ends carry no data. They are
 # timed on core_clk rather than cut, so that every netlist from synthesis on
-# has them constrained, with no delay outside: the whole period is left to
-# the wire between the west-edge pins and the partitions, and to the chains'
-# falling-edge last flops, which launch half a period late.
-set scan_delay   0
+# has them constrained, with 50 ps outside: nearly the whole period is left
+# to the wire between the west-edge pins and the farthest partition.
+set scan_delay   50
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core -max $scan_delay $scan_inputs

@@ -42,13 +42,13 @@ modes      = ["func"]
 input_ns   = [0.200, 0.2687]
 both_edges = true
 
-# In functional mode the chain ends carry no data, so no delay is taken
+# In functional mode the chain ends carry no data, so only 50 ps are taken
 # outside on core_clk.
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # The tester drives and samples every port on scan_clk
 [[timing.port]]
