@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/cube_router/config.mk",
     "sdc": [
-      "constraints/cube_router_func.sdc",
-      "constraints/cube_router_shift.sdc"
+      "constraints/cube_router_func.sdc"
     ]
   },
   "goal": {

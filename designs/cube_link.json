@@ -66,8 +66,7 @@
   "flow": {
     "config": "flow/cube_link/config.mk",
     "sdc": [
-      "constraints/cube_link_func.sdc",
-      "constraints/cube_link_shift.sdc"
+      "constraints/cube_link_func.sdc"
     ]
   },
   "goal": {
