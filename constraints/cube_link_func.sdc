@@ -22,9 +22,12 @@ create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
 # -----------------------------------------------------------------------------
 # tx_clk
 # -----------------------------------------------------------------------------
-# tx_clk leaves through a rising-edge and a falling-edge launch flop that meet
-# in a merge cell, like every lane, so it is core_clk forwarded to the pin.
-create_generated_clock -name tx_clk -source [get_ports core_clk] -divide_by 1 \
+# tx_clk is core_clk forwarded through its own launch flops and merge cell.
+# Its rising flops only ever raise the pin and its falling flops only lower
+# it, so each edge is tied to the core_clk edge that makes it. Without the
+# edges the timer may build one tx_clk edge from the other core_clk edge,
+# and then credits none of the tree that the lanes share with it.
+create_generated_clock -name tx_clk -source [get_ports core_clk] -edges {1 2 3} \
     [get_ports tx_clk]
 
 # -----------------------------------------------------------------------------
@@ -42,7 +45,7 @@ set_timing_derate -late  1.05
 # Functional mode: the clock muxes pass core_clk and rx_clk, and the chains
 # hold, so the test inputs stay at 0.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]   ;# chains hold in this mode
 
 # =============================================================================
 # Port environment
@@ -99,9 +102,9 @@ set_input_delay {*}$rx_pin -min 200.0 -clock_fall -add_delay $rx_lanes
 # a Gray pointer and the words that it announces land within one cycle of each
 # other, and has no hold check.
 set_max_delay $rx_period -ignore_clock_latency -from [get_clocks rx_clk]   -to [get_clocks core_clk]
-set_max_delay $rx_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay $rx_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]   ;# read pointer and toggles back
 set_false_path -hold -from [get_clocks rx_clk]   -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]   ;# no hold across the crossing
 
 # =============================================================================
 # Transmit lanes (tx_clk)
@@ -116,20 +119,20 @@ set_output_delay -clock tx_clk -min  35 -clock_fall -add_delay $tx_lanes
 # Each UI is compared with the tx_clk edge that leaves with it, which is
 # launched by the same core_clk edge, and not with the next one.
 set_multicycle_path -setup  0 -to $tx_lanes
-set_multicycle_path -hold  -1 -to $tx_lanes
+set_multicycle_path -hold  -1 -to $tx_lanes   ;# hold against that same edge
 
 # A lane changes only on the edge of the flop that launched it, so a UI
 # launched on a rising edge is never compared with a falling tx_clk edge,
 # nor the reverse.
 set_false_path -rise_from [get_clocks core_clk] -fall_to [get_clocks tx_clk]
-set_false_path -fall_from [get_clocks core_clk] -rise_to [get_clocks tx_clk]
+set_false_path -fall_from [get_clocks core_clk] -rise_to [get_clocks tx_clk]   ;# and the reverse pairing
 
 # =============================================================================
 # Resets
 # =============================================================================
 # rx_rst_n is asynchronous at its pin and reaches only reset synchronizers on
 # both sides of the FIFO, so it is bounded to one rx_clk period.
-set_max_delay $rx_period -ignore_clock_latency -from [get_ports rx_rst_n]
+set_max_delay $rx_period -ignore_clock_latency -from [get_ports rx_rst_n]   ;# asynchronous pin, bounded
 
 # =============================================================================
 # Test
@@ -139,9 +142,15 @@ set_max_delay $rx_period -ignore_clock_latency -from [get_ports rx_rst_n]
 # has them constrained, with 50 ps outside: nearly the whole period is left
 # to the wire between the west-edge pins and the farthest partition.
 set scan_delay   50
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core -max $scan_delay $scan_inputs
-set_input_delay  {*}$core -min 0           $scan_inputs
-set_output_delay {*}$core -max $scan_delay $scan_outputs
-set_output_delay {*}$core -min 0           $scan_outputs
+
+# Chain 3 runs on the rx_clk tree, the others on the core_clk tree, so each
+# chain end is timed on the clock of the flops it meets.
+set rx [at_mean_arrival rx_clk]
+set_input_delay  {*}$core -max $scan_delay [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay  {*}$core -min 0           [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}$core -max $scan_delay [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core -min 0           [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay  {*}$rx   -max $scan_delay [get_ports {scan_in[3]}]
+set_input_delay  {*}$rx   -min 0           [get_ports {scan_in[3]}]
+set_output_delay {*}$rx   -max $scan_delay [get_ports {scan_out[3]}]
+set_output_delay {*}$rx   -min 0           [get_ports {scan_out[3]}]

@@ -26,7 +26,7 @@ set_timing_derate -late  1.05
 # =============================================================================
 # Shift mode: scan_clk drives every clock root and the chains shift.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]   ;# the chains shift
 
 # The tester holds the functional clocks low while the chains shift.
 set_case_analysis 0 [get_ports {core_clk rx_clk}]

@@ -26,12 +26,13 @@ foreach link $links {
 # -----------------------------------------------------------------------------
 # tx_clk0 to tx_clk3
 # -----------------------------------------------------------------------------
-# Each tx_clk leaves its partition through a rising-edge and a falling-edge
-# launch flop that meet in a merge cell, like every lane, so it is core_clk
-# forwarded to the pin.
+# Each tx_clk is core_clk forwarded through its partition's launch flops and
+# merge cell. Its rising flops only ever raise the pin and its falling flops
+# only lower it, so each edge is tied to the core_clk edge that makes it, and
+# the tree shared with the lanes is credited.
 foreach link $links {
     create_generated_clock -name tx_clk$link -source [get_ports core_clk] \
-        -divide_by 1 [get_ports tx_clk$link]
+        -edges {1 2 3} [get_ports tx_clk$link]
 }
 
 # -----------------------------------------------------------------------------
@@ -66,7 +67,7 @@ set_timing_derate -late  1.10 -cell_delay $partitions
 # Functional mode: the clock muxes pass the functional clocks, and the chains
 # hold, so the test inputs stay at 0.
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]   ;# chains hold in this mode
 
 # =============================================================================
 # Port environment
@@ -114,9 +115,9 @@ set_output_delay {*}$cfg -min 0    $csr_outputs
 # level, so every path between the clocks is bounded to one core_clk period
 # and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]   ;# acknowledge level back
 set_false_path -hold -from [get_clocks cfg_clk]  -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]   ;# no hold across the crossing
 
 # =============================================================================
 # Links (rx_clk0 to rx_clk3, tx_clk0 to tx_clk3)
@@ -144,13 +145,13 @@ foreach link $links {
     # Each UI is compared with the tx_clk edge that leaves with it, which is
     # launched by the same core_clk edge, and not with the next one.
     set_multicycle_path -setup  0 -to $tx_lanes
-    set_multicycle_path -hold  -1 -to $tx_lanes
+    set_multicycle_path -hold  -1 -to $tx_lanes   ;# hold against that same edge
 
     # A lane changes only on the edge of the flop that launched it, so a UI
     # launched on a rising edge is never compared with a falling tx_clk edge,
     # nor the reverse.
     set_false_path -rise_from [get_clocks core_clk] -fall_to [get_clocks tx_clk$link]
-    set_false_path -fall_from [get_clocks core_clk] -rise_to [get_clocks tx_clk$link]
+    set_false_path -fall_from [get_clocks core_clk] -rise_to [get_clocks tx_clk$link]   ;# and the reverse pairing
 }
 
 # =============================================================================
@@ -160,7 +161,7 @@ foreach link $links {
 # is bounded to one core_clk period, or one rx_clk period for the receive
 # resets, which is far more than the wire to its synchronizer needs.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-set_max_delay $rx_period   -ignore_clock_latency -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+set_max_delay $rx_period   -ignore_clock_latency -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]   ;# receive resets, one rx_clk period
 
 # =============================================================================
 # Test
@@ -170,9 +171,25 @@ set_max_delay $rx_period   -ignore_clock_latency -from [get_ports {rx_rst_n0 rx_
 # has them constrained, with 50 ps outside: nearly the whole period is left
 # to the wire between the west-edge pins and the farthest partition.
 set scan_delay   50
-set scan_inputs  [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay  {*}$core -max $scan_delay $scan_inputs
-set_input_delay  {*}$core -min 0           $scan_inputs
-set_output_delay {*}$core -max $scan_delay $scan_outputs
-set_output_delay {*}$core -min 0           $scan_outputs
+
+# Chain 3 of each partition runs on its rx_clk tree and the top's chain 16 on
+# the cfg_clk tree, so each chain end is timed on the clock of the flops it
+# meets. The other chains run on the core_clk tree.
+foreach chain {0 1 2 4 5 6 8 9 10 12 13 14 17 18 19} {
+  set_input_delay  {*}$core -max $scan_delay [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$core -min 0           [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$core -max $scan_delay [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core -min 0           [get_ports "scan_out\[$chain\]"]
+}
+foreach link {0 1 2 3} {
+  set chain [expr {4 * $link + 3}]
+  set rx [at_mean_arrival rx_clk$link]
+  set_input_delay  {*}$rx -max $scan_delay [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$rx -min 0           [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$rx -max $scan_delay [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$rx -min 0           [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$cfg -max $scan_delay [get_ports {scan_in[16]}]
+set_input_delay  {*}$cfg -min 0           [get_ports {scan_in[16]}]
+set_output_delay {*}$cfg -max $scan_delay [get_ports {scan_out[16]}]
+set_output_delay {*}$cfg -min 0           [get_ports {scan_out[16]}]

@@ -37,7 +37,7 @@ set_timing_derate -late  1.10 -cell_delay $partitions
 # =============================================================================
 # Shift mode: scan_clk drives every clock root and the chains shift.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]   ;# the chains shift
 
 # The tester holds the functional clocks low while the chains shift.
 set_case_analysis 0 [get_ports {core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]

@@ -95,8 +95,13 @@ reason = "deskew control: train, slip and phase toggles, SLIP_MANUAL and the tra
 
 [[crossing]]
 scheme = "static"
-from   = ["*slip_stored*", "*offset_stored*", "*slip_active*", "*offset_active*"]
-reason = "slips and boundary offset, static while the toggle or trained level that announces them settles"
+from   = ["*slip_stored*", "*offset_stored*"]
+reason = "stored slips and boundary offset, static while the slip toggle that announces them settles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_deskew.slip", "u_rx_deskew.offset"]
+reason = "trained slips and boundary offset read back to the core side, each bit through cdc_sync and read only while the synchronized trained level is high"
 
 [[crossing]]
 scheme = "qualified"

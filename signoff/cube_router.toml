@@ -86,3 +86,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched during placement, and functional mode holds scan_en at 0"
+
+# =============================================================================
+# Coverage
+# =============================================================================
+[[coverage.exclude]]
+module = "register_port"
+text   = ["default: begin"]
+reason = "both state machines reset to a named state and move only between named states, so no input reaches the unused codes"

@@ -26,12 +26,22 @@ set out [open $::env(REPORT_DIR)/$::env(REPORT_NAME)_window_$corner.rpt w]
 # -----------------------------------------------------------------------------
 # Transmit lanes
 # -----------------------------------------------------------------------------
-# Slack of every lane against tx_clk, setup and hold
-puts $out [format "%-14s %10s %10s" port setup_ps hold_ps]
+# Slack of every lane against the tx_clk edge launched with it, per edge
+proc edge_slack {edge side port} {
+  set ends [find_timing_paths -${edge}_from [get_clocks core_clk] -to $port -path_delay $side]
+  if {![llength $ends]} {
+    return -
+  }
+  format %.1f [get_property [lindex $ends 0] slack]
+}
+
+puts $out [format "%-14s %10s %10s %10s %10s" port rise_setup rise_hold fall_setup fall_hold]
 foreach port [get_ports {tx_data[*]}] {
-  set setup [get_property $port slack_max]
-  set hold  [get_property $port slack_min]
-  lappend tx_lines [format "%-14s %10.1f %10.1f" [get_full_name $port] $setup $hold]
+  set row [list [get_full_name $port]]
+  foreach edge {rise fall} {
+    lappend row [edge_slack $edge max $port] [edge_slack $edge min $port]
+  }
+  lappend tx_lines [format "%-14s %10s %10s %10s %10s" {*}$row]
 }
 puts $out [join [lsort -dictionary $tx_lines] \n]
 
