@@ -38,7 +38,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
 TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,cts_setup.tcl cts_repair.tcl window_report.tcl)
 TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl)
-PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS),$(FLOW_SCRIPTS))
+TOP_FINAL_SCRIPTS := $(ROOT)/flow/scripts/top_final_setup.tcl
+PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS) $(TOP_FINAL_SCRIPTS),$(FLOW_SCRIPTS))
 
 # -----------------------------------------------------------------------------
 # Content hashes
@@ -250,10 +251,45 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 # -----------------------------------------------------------------------------
+# Top layout: routing, GDS
+# -----------------------------------------------------------------------------
+$(TOP)/grt.hash: $(TOP)/cts.odb FORCE
+	$(call content_hash,$(TOP)/cts.odb $(ROOT)/flow/cube_router/config.mk,$(THREADS))
+
+$(TOP)/grt.odb: $(TOP)/grt.hash
+	$(TOP_ORFS) do-5_1_grt
+	cp $(TOP_RESULTS)/../../../../reports/asap7/cube_router/base/congestion.rpt $(TOP)/grt_congestion.rpt
+	$(TOP_REPORT) RUN_LOG_NAME_STEM=grt_report REPORT_STAGE=5_1_grt REPORT_SDC=5_1_grt.sdc REPORT_NAME=grt \
+	  REPORT_CLOCKS=1 REPORT_PARASITICS=global_routing
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP)/route.hash: $(TOP)/grt.odb FORCE
+	$(call content_hash,$(TOP)/grt.odb $(ROOT)/flow/cube_router/config.mk,$(THREADS))
+
+$(TOP)/routed.odb: $(TOP)/route.hash
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/../../../../reports/asap7/cube_router/base/5_route_drc.rpt $(TOP)/route_drc.rpt
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+# The partition's GDS is merged in, so a new one starts the GDS again.
+$(TOP)/final.hash: $(TOP)/routed.odb FORCE
+	$(call content_hash,$(TOP)/routed.odb $(ROOT)/flow/cube_router/config.mk $(TOP_FINAL_SCRIPTS) \
+	  $(LINK)/final.gds,$(THREADS))
+
+$(TOP)/final.gds: $(TOP)/final.hash
+	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
+	$(TOP_REPORT) RUN_LOG_NAME_STEM=final_report REPORT_STAGE=6_final REPORT_SDC=6_final.sdc \
+	  REPORT_NAME=final_stage REPORT_CLOCKS=1 REPORT_PARASITICS=extraction
+	$(TOP_PICTURE) RUN_LOG_NAME_STEM=final_picture PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/final.png
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 .PHONY: synth-link floorplan-link place-link abstract-link synth-top floorplan-top place-top
-.PHONY: cts-link grt-link route-link final-link views-link cts-top
+.PHONY: cts-link grt-link route-link final-link views-link cts-top grt-top route-top final-top
 
 synth-link:     $(LINK)/synth.v
 floorplan-link: $(LINK)/floorplan.odb
@@ -268,3 +304,6 @@ route-link:     $(LINK)/routed.odb
 final-link:     $(LINK)/final.gds
 views-link:     $(LINK)/views.stamp
 cts-top:        $(TOP)/cts.odb
+grt-top:        $(TOP)/grt.odb
+route-top:      $(TOP)/routed.odb
+final-top:      $(TOP)/final.gds

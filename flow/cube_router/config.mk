@@ -65,10 +65,25 @@ export HOLD_SLACK_MARGIN    = 15
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# Skew is bounded below the plan's 100 ps, so that the routing's share and
-# the partitions' spread fit under it.
+# The trunk and its taps are placed by top_cts_setup.tcl, which also gives
+# the tree builder its nets. The skew bound holds each column's own tree.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts_repair.tcl
-export CTS_ARGS               = -max_skew 60
+export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+export TOP_TAP_BUFFER         = BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_Y            = 48
+export TOP_TAP_SKEW           = 20
+export TOP_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
+export TOP_DELAY_STEP         = 16
+export TOP_LEAF_OFFSET        = 220
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
+
+# -----------------------------------------------------------------------------
+# Routing and GDS
+# -----------------------------------------------------------------------------
+# M8 and M9 carry only the power straps. The platform gives them no
+# resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/top_final_setup.tcl
+export ADDITIONAL_GDS         = $(LINK_BUILD)/final.gds
+export GDS_ALLOW_EMPTY        = fake.*

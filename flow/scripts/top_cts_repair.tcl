@@ -1,20 +1,214 @@
 # =============================================================================
-# top_cts_repair.tcl : timing repair on the built tree
+# top_cts_repair.tcl : macro gates on the tree, then timing repair
 # =============================================================================
 
-# The port budgets count from the tree's mean arrival, so the constraints are
-# read again once the tree exists. The stage has unset SDC_FILE by now.
+set block [ord::get_db_block]
+
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Macro clock gates
+# -----------------------------------------------------------------------------
+# Each gate that top_cts_setup.tcl took off the clock is hung on the net of
+# its half of the tree whose arrival, plus the gate's own delay, is nearest
+# the registers' target arrival. The trunk's own nets count, because a gate
+# and its macro take about 100 ps at SS.
+proc pin_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc tree_nets {net parity} {
+  set nets [list [list $net $parity]]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      set next [expr {$kind eq "INV" ? !$parity : $parity}]
+      lappend nets {*}[tree_nets $output $next]
+    }
+  }
+  return $nets
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICGx} [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend gates $inst
+  }
+}
+
+# The tap of a gate is the nearest in x.
+set ::taps {}
+for {set k 0} {[$block findInst core_clk_tap$k] ne "NULL"} {incr k} {
+  lappend ::taps [$block findInst core_clk_tap$k]
+}
+
+proc nearest_tap {inst} {
+  set x [lindex [$inst getLocation] 0]
+  set best 0
+  for {set k 1} {$k < [llength $::taps]} {incr k} {
+    set best_x [lindex [[lindex $::taps $best] getLocation] 0]
+    if {abs([lindex [[lindex $::taps $k] getLocation] 0] - $x) < abs($best_x - $x)} {
+      set best $k
+    }
+  }
+  return $best
+}
+
+# -----------------------------------------------------------------------------
+# Balance
+# -----------------------------------------------------------------------------
+# The partitions' branches are brought to the latest of them, and each
+# column's registers to TOP_LEAF_OFFSET after it, by buffers ahead of the
+# branch or tap. The offset puts the top's registers inside the partitions'
+# own leaves, whose spread with the derates takes most of the skew limit.
+proc tap_registers {k} {
+  set pins {}
+  foreach item $::column_nets($k) {
+    foreach iterm [[lindex $item 0] getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+          && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [[$iterm getInst] getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Puts a delay buffer in front of a tree buffer, next to it.
+proc delay_ahead {inst index} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set name [$inst getName]_delay$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  set held [$net isDoNotTouch]
+  set held_inst [$inst isDoNotTouch]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $input disconnect
+  $input connect $output
+  $net setDoNotTouch $held
+  $inst setDoNotTouch $held_inst
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setOrient [$inst getOrient]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $output setDoNotTouch 1
+}
+
+set link_branches {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cube_link"} {
+    lappend link_branches [list [$inst getName] [$block findInst core_clk_[$inst getName]]]
+  }
+}
+set latest 0.0
+foreach item $link_branches {
+  set latest [expr {max($latest, [pin_arrival [lindex $item 0]/core_clk])}]
+}
+foreach item $link_branches {
+  lassign $item link branch
+  for {set index 0} {$index < 4 && [pin_arrival $link/core_clk] < $latest - $::env(TOP_DELAY_STEP) / 2.0} {incr index} {
+    delay_ahead $branch $index
+    estimate_parasitics -placement
+  }
+  puts [format "top_cts_repair: %s/core_clk at %.1f ps after %d delay buffers" $link [pin_arrival $link/core_clk] $index]
+}
+
+set target [expr {$latest + $::env(TOP_LEAF_OFFSET)}]
+for {set k 0} {$k < [llength $::taps]} {incr k} {
+  set ::column_nets($k) [tree_nets [$block findNet core_clk_tap${k}_clk] 0]
+  set pins [tap_registers $k]
+  for {set index 0} {$index < 8 && [mean_arrival $pins] < $target - $::env(TOP_DELAY_STEP) / 2.0} {incr index} {
+    delay_ahead [lindex $::taps $k] $index
+    estimate_parasitics -placement
+  }
+  puts [format "top_cts_repair: tap %d, %d registers at %.1f ps mean after %d delay buffers (target %.1f)" \
+    $k [llength $pins] [mean_arrival $pins] $index $target]
+}
+set register_mean $target
+
+# The gate's delay is read with it on its column's tap.
+foreach gate $gates {
+  [$gate findITerm CLK] connect [$block findNet core_clk_tap[nearest_tap $gate]_clk]
+}
+estimate_parasitics -placement
+foreach gate $gates {
+  set macro_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [$gate getName]/GCLK]] \
+    -filter "direction==input"] 0]
+  set delay($gate) [expr {[get_property $macro_pin arrival_max_rise] - [pin_arrival [$gate getName]/CLK]}]
+}
+
+foreach gate $gates {
+  set best ""
+  set best_error 1e9
+  set side [expr {[nearest_tap $gate] < [llength $::taps] / 2 ? "west" : "east"}]
+  foreach item [tree_nets [$block findNet core_clk_${side}_clk] 0] {
+    lassign $item net parity
+    if {$parity} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]/Y
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set error [expr {abs([pin_arrival $driver] + $delay($gate) - $register_mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  set held [$best isDoNotTouch]
+  $best setDoNotTouch 0
+  $clock_pin connect $best
+  $best setDoNotTouch $held
+  puts [format "top_cts_repair: %s on %s (gate %.1f ps, off by %.1f ps)" \
+    [$gate getName] [$best getName] $delay($gate) $best_error]
+}
+
+# -----------------------------------------------------------------------------
+# Tree as built
+# -----------------------------------------------------------------------------
+# The port budgets count from the tree's mean arrival, so the constraints are
+# read again now that the tree is complete.
+read_sdc $::env(TIMING_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -clock core_clk
 report_clock_skew -include_internal_latency -clock core_clk
 report_worst_slack -max
 report_worst_slack -min
 
+# -----------------------------------------------------------------------------
 # Repair
+# -----------------------------------------------------------------------------
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -246,6 +246,29 @@ module register_port (
   logic [31:0] top_rdata;
   logic [31:0] status_word;
 
+  // ---------------------------------------------------------------------------
+  // Link register bus landing
+  // ---------------------------------------------------------------------------
+  // Acknowledge and read data from the partitions are registered before any
+  // use. They leave the partitions at the end of their own clock trees and
+  // cross up to the whole die, which leaves no time for the read mux and the
+  // poll logic behind them. Each link access then takes one core_clk cycle
+  // more.
+  logic [3:0]       link_ack;
+  logic [3:0][31:0] link_rdata;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_ack <= '0;
+    end else begin
+      link_ack <= reg_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_rdata <= reg_rdata;
+  end
+
   // Accesses are held off for 40 cycles after a core reset. The partitions
   // leave reset two cycles after this logic, so an earlier reg_req would be
   // lost and the access would wait for ever. The cfg_clk side needs up to
@@ -271,7 +294,7 @@ module register_port (
 
   // Link up bits of STATUS are read from each link's own STATUS register.
   for (genvar k = 0; k < 4; k++) begin : g_link_up
-    assign link_up_next[k] = reg_ack[k] ? reg_rdata[k][0] : link_up[k];
+    assign link_up_next[k] = link_ack[k] ? link_rdata[k][0] : link_up[k];
   end
 
   assign status_word = {22'd0, response_flag, request_flag, 4'd0, link_up_next};
@@ -316,13 +339,13 @@ module register_port (
           end
         end
         CORE_LINK: begin
-          if (reg_ack[link_select]) begin
+          if (link_ack[link_select]) begin
             core_state <= CORE_DONE;
           end
         end
         CORE_POLL: begin
-          poll_done <= poll_done | reg_ack;
-          if ((poll_done | reg_ack) == 4'b1111) begin
+          poll_done <= poll_done | link_ack;
+          if ((poll_done | link_ack) == 4'b1111) begin
             core_state <= CORE_DONE;
           end
         end
@@ -349,13 +372,13 @@ module register_port (
       rdata_hold <= top_rdata;
       reg_addr   <= link_access ? access_addr[7:0] : 8'h04;
     end
-    if (core_state == CORE_LINK && reg_ack[link_select]) begin
-      rdata_hold <= reg_rdata[link_select];
+    if (core_state == CORE_LINK && link_ack[link_select]) begin
+      rdata_hold <= link_rdata[link_select];
     end
     if (core_state == CORE_POLL) begin
       link_up <= link_up_next;
     end
-    if (core_state == CORE_POLL && (poll_done | reg_ack) == 4'b1111) begin
+    if (core_state == CORE_POLL && (poll_done | link_ack) == 4'b1111) begin
       rdata_hold <= status_word;
     end
   end
