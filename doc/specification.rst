@@ -504,6 +504,32 @@ views are written from constraints without ``set_driving_cell``. How the
 top's own run treats the lumped arcs is decided from the first flat figures
 and recorded with its reason in the run records.
 
+The timing exceptions of the transmit window, and why each is true, are
+listed below. The first two are inside one clock and rest on the proofs
+given.
+
+======================================  ==================================================
+Constraint                              Reason and proof
+======================================  ==================================================
+``tx_clk`` generated with               The clock lane's flops are reset to a known state
+``-edges {1 2 3}``                      and the lane is tied to a rising-edge bit of 1 and
+                                        a falling-edge bit of 0, so after a rising edge the
+                                        pin equals 1 and after a falling edge 0. Its
+                                        rising flops therefore only raise ``tx_clk`` and
+                                        its falling flops only lower it.
+multicycle 0 (setup) and -1 (hold)      Each UI and the ``tx_clk`` edge that leaves with it
+on ``tx_data``                          are launched by the same ``core_clk`` edge, so the
+                                        check compares them on that one edge.
+false paths between unlike edges        A lane changes only on the edge of the flop that
+                                        launched it, so a UI launched on a rising edge
+                                        never meets a falling ``tx_clk`` edge.
+======================================  ==================================================
+
+The first routed partition misses this window (run cube_link-05). Its spread
+comes from the merge cell's rise and fall difference, the launch flops'
+output edges, the cluster on two leaves and the pin buffers, and the plan
+for the next layout is recorded there.
+
 5.3 Host and register ports
 ---------------------------
 
