@@ -79,3 +79,63 @@ signoff-top:
 	$(SIGNOFF) run signoff/cube_router.toml
 
 signoff: signoff-link signoff-top
+
+# -----------------------------------------------------------------------------
+# The project's own checks
+# -----------------------------------------------------------------------------
+.PHONY: checks check-reset check-scan check-census check-lanes check-lanes-bad
+
+CHECK_DIR    := $(ROOT)/build/checks
+SIGNOFF_LINK := $(ROOT)/build/signoff/cube_link
+CORNER_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz, \
+                  $(LIB_DIR)/asap7sc7p5t_$(kind))) $(MACRO_LIBS)
+ROUTED_LEFS  := $(KIT_LEFS) $(LINK)/cube_link.lef
+
+checks: check-reset check-scan check-census check-lanes check-lanes-bad
+
+check-reset:
+	python3 $(ROOT)/scripts/reset_xcheck.py --work $(CHECK_DIR)/reset_rtl
+	python3 $(ROOT)/scripts/reset_xcheck.py --work $(CHECK_DIR)/reset_netlist $(TOP)/synth.v $(LINK)/synth.v
+
+$(CHECK_DIR)/cube_link_scan.v: FORCE
+	mkdir -p $(CHECK_DIR)
+	NETLIST_LEFS="$(KIT_LEFS)" NETLIST_DEF=$(LINK)/placed.def NETLIST_OUT=$@ \
+	  $(OPENROAD_RUN) $(ROOT)/scripts/write_netlist.tcl
+
+$(CHECK_DIR)/cube_router_scan.v: FORCE
+	mkdir -p $(CHECK_DIR)
+	NETLIST_LEFS="$(ROUTED_LEFS)" NETLIST_DEF=$(TOP)/placed.def NETLIST_OUT=$@ \
+	  $(OPENROAD_RUN) $(ROOT)/scripts/write_netlist.tcl
+
+check-scan: $(CHECK_DIR)/cube_link_scan.v $(CHECK_DIR)/cube_router_scan.v
+	python3 $(ROOT)/scripts/scan_shift.py cube_link --netlist $(CHECK_DIR)/cube_link_scan.v \
+	  --link-chains $(LINK)/scan_chains.txt --work $(CHECK_DIR)/scan_link
+	python3 $(ROOT)/scripts/scan_shift.py cube_router --netlist $(CHECK_DIR)/cube_router_scan.v \
+	  --netlist $(CHECK_DIR)/cube_link_scan.v --link-chains $(LINK)/scan_chains.txt \
+	  --top-chains $(TOP)/scan_chains.txt --work $(CHECK_DIR)/scan_top
+
+check-census:
+	CENSUS_LEFS="$(ROUTED_LEFS)" CENSUS_LINK_DEF=$(LINK)/final.def CENSUS_TOP_DEF=$(TOP)/placed.def \
+	  $(OPENROAD_RUN) $(ROOT)/scripts/census.tcl
+
+# Per-lane windows of the signed-off partition, one corner a session
+define lane_report
+	LANE_CORNER=$(1) LANE_LIBS="$(call CORNER_LIBS,$(1))" \
+	  LANE_NETLISTS=$(SIGNOFF_LINK)/layout/final.v LANE_TOP=cube_link \
+	  LANE_SPEF="- $(SIGNOFF_LINK)/parasitics/$(1).spef" \
+	  LANE_SDC=$(ROOT)/constraints/cube_link_func.sdc LANE_REPORT=$(CHECK_DIR)/lanes_link_$(1).rpt \
+	  sta -no_splash -threads 1 -exit $(ROOT)/scripts/lane_report.tcl
+endef
+
+check-lanes:
+	mkdir -p $(CHECK_DIR)
+	$(call lane_report,SS)
+	$(call lane_report,FF)
+
+# The report must fail on a lane with four extra buffers.
+check-lanes-bad:
+	mkdir -p $(CHECK_DIR)
+	! LANE_CORNER=FF LANE_LIBS="$(call CORNER_LIBS,FF)" LANE_NETLISTS=$(ROOT)/tests/cases/lane_late_tx.v \
+	  LANE_TOP=lane_late_tx LANE_SDC=$(ROOT)/tests/cases/lane_late_tx.sdc \
+	  LANE_REPORT=$(CHECK_DIR)/lanes_bad.rpt sta -no_splash -threads 1 -exit $(ROOT)/scripts/lane_report.tcl
