@@ -38,8 +38,10 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
 TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,cts_setup.tcl cts_repair.tcl window_report.tcl)
 TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl)
+TOP_ROUTE_SCRIPTS := $(ROOT)/flow/scripts/top_grt_setup.tcl $(ROOT)/tools/pnr/top_grt.tcl
 TOP_FINAL_SCRIPTS := $(ROOT)/flow/scripts/top_final_setup.tcl
-PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS) $(TOP_FINAL_SCRIPTS),$(FLOW_SCRIPTS))
+PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_FINAL_SCRIPTS), \
+                  $(FLOW_SCRIPTS))
 
 # -----------------------------------------------------------------------------
 # Content hashes
@@ -254,7 +256,7 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 # Top layout: routing, GDS
 # -----------------------------------------------------------------------------
 $(TOP)/grt.hash: $(TOP)/cts.odb FORCE
-	$(call content_hash,$(TOP)/cts.odb $(ROOT)/flow/cube_router/config.mk,$(THREADS))
+	$(call content_hash,$(TOP)/cts.odb $(ROOT)/flow/cube_router/config.mk $(TOP_ROUTE_SCRIPTS),$(THREADS))
 
 $(TOP)/grt.odb: $(TOP)/grt.hash
 	$(TOP_ORFS) do-5_1_grt

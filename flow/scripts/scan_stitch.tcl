@@ -67,19 +67,28 @@ proc is_scan_flop {inst} {
   return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
 }
 
-# First stage of a synchronizer: its data comes straight from a flip-flop of
-# another clock tree.
-proc is_sync_first {inst root_of} {
+# First stage of a synchronizer: its data comes from a flip-flop of another
+# clock tree. Scan flip-flops have only QN, so the walk back from D passes
+# the inverters and buffers that synthesis put behind it.
+proc data_source {inst} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    set net [[$cell findITerm A] getNet]
   }
-  set driver [driver_iterm $net]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set source [$driver getInst]
-  if {![[$source getMaster] isSequential]} {
+  return "NULL"
+}
+
+proc is_sync_first {inst root_of} {
+  set source [data_source $inst]
+  if {$source eq "NULL" || ![[$source getMaster] isSequential]} {
     return 0
   }
   set source_name [$source getName]
@@ -203,16 +212,20 @@ foreach root $roots {
       set order [concat [serpentine $rising $row_height] [serpentine $falling $row_height]]
     }
 
-    # A chain never ends on a synchronizer's first stage.
+    # A chain never ends on a synchronizer's first stage: the last flip-flop
+    # that is none is moved to the end.
     for {set back [expr {[llength $order] - 1}]} {$back >= 0} {incr back -1} {
       if {![is_sync_first [lindex $order $back] $root_of]} {
         break
       }
     }
-    if {$back >= 0 && $back < [llength $order] - 1} {
-      set tail [lindex $order end]
-      lset order end [lindex $order $back]
-      lset order $back $tail
+    if {$back < 0} {
+      error "scan_stitch: chain on $root holds only synchronizer first stages"
+    }
+    if {$back < [llength $order] - 1} {
+      set last [lindex $order $back]
+      set order [lreplace $order $back $back]
+      lappend order $last
     }
     lappend chains [list $root $order]
   }

@@ -148,24 +148,55 @@ for {set k 0} {$k < [llength $::taps]} {incr k} {
 }
 set register_mean $target
 
-# The gate's delay is read with it on its column's tap.
+# Each gate gets a feed buffer of its own, which stands beside the tree
+# buffer it hangs on and drives the long wire to the gate. Hung straight on
+# a delay buffer, the gates' wires slowed that buffer's whole column by up
+# to 70 ps. The feed's delay is read with it beside its column's tap.
+proc place_beside {inst net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      $inst setLocation $x $y
+      $inst setOrient [[$iterm getInst] getOrient]
+      $inst setPlacementStatus PLACED
+      return
+    }
+  }
+}
+
+set feeds {}
 foreach gate $gates {
-  [$gate findITerm CLK] connect [$block findNet core_clk_tap[nearest_tap $gate]_clk]
+  set tap [lindex $::taps [nearest_tap $gate]]
+  set tap_net [[$tap findITerm Y] getNet]
+  set name [$gate getName]_feed
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_TAP_BUFFER)] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$feed findITerm Y] connect $output
+  [$gate findITerm CLK] connect $output
+  set held [$tap_net isDoNotTouch]
+  $tap_net setDoNotTouch 0
+  [$feed findITerm A] connect $tap_net
+  $tap_net setDoNotTouch $held
+  place_beside $feed $tap_net
+  dict set feeds $gate $feed
 }
 estimate_parasitics -placement
 foreach gate $gates {
+  set feed [dict get $feeds $gate]
   set macro_pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [$gate getName]/GCLK]] \
     -filter "direction==input"] 0]
-  set delay($gate) [expr {[get_property $macro_pin arrival_max_rise] - [pin_arrival [$gate getName]/CLK]}]
+  set delay($gate) [expr {[get_property $macro_pin arrival_max_rise] - [pin_arrival [$feed getName]/A]}]
 }
 
 foreach gate $gates {
+  set feed [dict get $feeds $gate]
   set best ""
   set best_error 1e9
   set side [expr {[nearest_tap $gate] < [llength $::taps] / 2 ? "west" : "east"}]
   foreach item [tree_nets [$block findNet core_clk_${side}_clk] 0] {
     lassign $item net parity
-    if {$parity} {
+    if {$parity || [string match *_feed_clk [$net getName]]} {
       continue
     }
     set driver ""
@@ -183,13 +214,20 @@ foreach gate $gates {
       set best_error $error
     }
   }
-  set clock_pin [$gate findITerm CLK]
-  $clock_pin disconnect
+  set feed_input [$feed findITerm A]
+  set old [$feed_input getNet]
+  set old_held [$old isDoNotTouch]
+  $old setDoNotTouch 0
+  $feed_input disconnect
+  $old setDoNotTouch $old_held
   set held [$best isDoNotTouch]
   $best setDoNotTouch 0
-  $clock_pin connect $best
+  $feed_input connect $best
   $best setDoNotTouch $held
-  puts [format "top_cts_repair: %s on %s (gate %.1f ps, off by %.1f ps)" \
+  place_beside $feed $best
+  $feed setDoNotTouch 1
+  [[$feed findITerm Y] getNet] setDoNotTouch 1
+  puts [format "top_cts_repair: %s fed from %s (feed and gate %.1f ps, off by %.1f ps)" \
     [$gate getName] [$best getName] $delay($gate) $best_error]
 }
 
