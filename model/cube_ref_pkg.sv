@@ -65,6 +65,7 @@ package cube_ref_pkg;
   real     link_ppm    [4];
   realtime link_offset [4];
   int      flit_phase  [4];
+  int      flit_phase_next [4];
   int      lane_skew   [4][32];
   int      wire_position [4];
 
@@ -80,6 +81,7 @@ package cube_ref_pkg;
   int      generate_reads     [2];
   int      generate_gaps      [2];
   int      ready_mode         [2];
+  bit      hold_data          [2];
   int      directed_id        [2][DIRECTED];
   int      directed_read      [2];
   int      directed_write     [2];
@@ -573,10 +575,13 @@ package cube_ref_pkg;
   int      inject_rx_corrupt     [LINKS];
   int      inject_rx_irtry_ignore[LINKS];
   int      inject_bogus_response [LINKS];
+  int      inject_bogus_read     [LINKS];
+  int      inject_ts_corrupt     [LINKS];
 
   // State
   int      cube_state       [LINKS];
   bit      cube_ts_second   [LINKS];
+  int      cube_ts_pairs    [LINKS];
   int      cube_restarts    [LINKS];
 
   // transmit: sequence, retry buffer and the router's receive buffer tokens
@@ -620,6 +625,7 @@ package cube_ref_pkg;
   int      rx_max_occupancy [LINKS];
   longint  rx_irtry_seen    [LINKS];
   realtime rx_irtry_time    [LINKS];
+  realtime rx_first_launch  [LINKS];
   longint  rx_requests      [LINKS];
   longint  rx_errors        [LINKS];
 
@@ -650,6 +656,8 @@ package cube_ref_pkg;
     inject_rx_corrupt[k]      = 0;
     inject_rx_irtry_ignore[k] = 0;
     inject_bogus_response[k]  = 0;
+    inject_bogus_read[k]      = 0;
+    inject_ts_corrupt[k]      = 0;
     cube_state[k] = CUBE_SILENT;
     cube_restarts[k] = 0;
   endfunction
@@ -775,14 +783,16 @@ package cube_ref_pkg;
   function automatic void build_response(int k, int id, bit [10:0] link_tag, bit [5:0] cmd);
     flit_t first;
     flit_t last;
+    flit_t data;
     int    flits;
     flits = (cmd == CMD_RD_RS) ? 2 : 1;
     first = '0;
     first[63:0] = make_header(cmd, 2'(flits), (id >= 0) ? rq_cube[id] : 5'd0, link_tag, '0);
     if (cmd == CMD_RD_RS) begin
-      first[127:64] = read_data(id)[63:0];
+      data = (id >= 0) ? read_data(id) : random_flit();
+      first[127:64] = data[63:0];
       last = '0;
-      last[63:0] = read_data(id)[127:64];
+      last[63:0] = data[127:64];
     end else
       last = first;
     tx_seq[k] = (tx_seq[k] + 1) % 8;
@@ -842,6 +852,15 @@ package cube_ref_pkg;
       return '0;
     if (cube_state[k] == CUBE_TRAINING) begin
       cube_ts_second[k] = !cube_ts_second[k];
+      if (cube_ts_second[k])
+        cube_ts_pairs[k]++;
+      // A spoiled TS_B, after which the router needs 9 good pairs again
+      if (!cube_ts_second[k] && inject_ts_corrupt[k] > 0 && cube_ts_pairs[k] == inject_ts_corrupt[k]) begin
+        inject_ts_corrupt[k] = 0;
+        cube_ts_pairs[k] = 0;
+        note($sformatf("cube %0d spoils a training pair", k));
+        return TS_B | (flit_t'(1) << 77);
+      end
       return cube_ts_second[k] ? TS_A : TS_B;
     end
 
@@ -874,15 +893,22 @@ package cube_ref_pkg;
         tx_double_pending[k] = 0;
         tx_irtry_next[k] = $realtime + 8 * core_period;
       end
-    end else if (inject_bogus_response[k] > 0 && tx_tokens[k] >= 1 && retry_used(k) < 250) begin
+    end else if ((inject_bogus_response[k] > 0 || inject_bogus_read[k] > 0) && tx_tokens[k] >= 2 &&
+                 retry_used(k) < 250) begin
       int index;
       index = -1;
       for (int i = TAG_INDICES - 1; i >= 0 && index < 0; i--)
         if (!index_busy[k][i])
           index = i;
-      inject_bogus_response[k]--;
-      build_response(k, -1, {3'b0, 1'b0, 7'(index)}, CMD_WR_RS);
-      note($sformatf("cube %0d sends a response for unused tag index %0d", k, index));
+      if (inject_bogus_read[k] > 0) begin
+        inject_bogus_read[k]--;
+        build_response(k, -1, {3'b0, 1'b0, 7'(index)}, CMD_RD_RS);
+      end else begin
+        inject_bogus_response[k]--;
+        build_response(k, -1, {3'b0, 1'b0, 7'(index)}, CMD_WR_RS);
+      end
+      note($sformatf("cube %0d sends a %0d-flit response for unused tag index %0d", k,
+                     tx_packet_flits[k], index));
     end else if (!send_response(k))
       build_control(k, CMD_NULL, 1'b0);
 
@@ -1073,10 +1099,10 @@ package cube_ref_pkg;
       if (cmd == CMD_IRTRY) begin
         rx_irtry_seen[k]++;
         if (rx_irtry_time[k] > 0.0 &&
-            $realtime - rx_irtry_time[k] < (IRTRY_INTERVAL - 2) * core_period)
-          fail($sformatf("link %0d: router repeats IRTRY after %0.1f cycles", k,
-                         ($realtime - rx_irtry_time[k]) / core_period));
-        rx_irtry_time[k] = $realtime;
+            rx_first_launch[k] - rx_irtry_time[k] < (IRTRY_INTERVAL - 0.01) * core_period)
+          fail($sformatf("link %0d: router repeats IRTRY %0.2f cycles after the last launch", k,
+                         (rx_first_launch[k] - rx_irtry_time[k]) / core_period));
+        rx_irtry_time[k] = rx_first_launch[k];
         if (first[24]) begin
           tx_replay[k] = ((tx_last_ack[k] + 1) % 256) != tx_write[k];
           tx_replay_ptr[k] = (tx_last_ack[k] + 1) % 256;
@@ -1111,24 +1137,35 @@ package cube_ref_pkg;
     accept_request(k, first, last, flits);
   endfunction
 
-  // One framed flit from the router, with the launch times of its UIs 1 and 2
-  function automatic void cube_rx_flit(int k, flit_t flit, realtime ui1_launch, realtime ui2_launch);
+  // One framed flit from the router, with the launch times of its UIs 0 to 2
+  function automatic void cube_rx_flit(int k, flit_t flit, realtime ui0_launch, realtime ui1_launch,
+                                       realtime ui2_launch);
     int flits;
     if (cube_state[k] == CUBE_TRAINING) begin
+      rx_first_launch[k] = ui0_launch;
+      if (flit == TS_A || flit == TS_B)
+        return;
+      // The router trains on the cube's pattern, TS_A and 8 more pairs, before it stops its own
+      if (cube_ts_pairs[k] < 9 && !cube_errors_allowed[k])
+        fail($sformatf("link %0d: router ends its training pattern after %0d pairs from the cube",
+                       k, cube_ts_pairs[k]));
       if (header_cmd(flit) == CMD_NULL && header_lng(flit) == 2'd1 &&
           tail_crc(flit) == packet_crc(flit, flit, 1)) begin
         cube_state[k] = CUBE_UP;
-        note($sformatf("cube %0d link up, router grants %0d", k, header_total(flit)));
+        note($sformatf("cube %0d link up after %0d pairs, router grants %0d", k, cube_ts_pairs[k],
+                       header_total(flit)));
         token_total_seen(k, header_total(flit), ui1_launch);
         token_total_seen(k, tail_total(flit), ui2_launch);
         cube_rx_packet(k, flit, flit, 1);
-      end
+      end else if (!cube_errors_allowed[k])
+        fail($sformatf("link %0d: router sends %h before its link is up", k, flit[63:0]));
       return;
     end
     if (cube_state[k] != CUBE_UP)
       return;
 
     if (!rx_have_first[k]) begin
+      rx_first_launch[k] = ui0_launch;
       token_total_seen(k, header_total(flit), ui1_launch);
       flits = int'(header_lng(flit));
       if (flits == 2) begin
@@ -1149,6 +1186,7 @@ package cube_ref_pkg;
     if (cube_state[k] == CUBE_SILENT) begin
       cube_state[k] = CUBE_TRAINING;
       cube_ts_second[k] = 0;
+      cube_ts_pairs[k] = 0;
       cube_link_start(k);
       note($sformatf("cube %0d receiver trained", k));
     end

@@ -82,6 +82,9 @@ module cube_model
       #(origin + ui_number * unit_interval - $realtime);
       wire_retire();
 
+      // A silent cube may start its flits on another UI after a restart
+      if (cube_state[LINK] == CUBE_SILENT)
+        flit_phase[LINK] = flit_phase_next[LINK];
       position = int'((ui_number + longint'(flit_phase[LINK])) % 4);
       wire_position[LINK] = position;
       if (position == 0) begin
@@ -204,7 +207,7 @@ module cube_model
     framing++;
     if (framing == 4) begin
       framing = 0;
-      cube_rx_flit(LINK, assembling, launch[1], launch[2]);
+      cube_rx_flit(LINK, assembling, launch[0], launch[1], launch[2]);
     end
   endtask
 

@@ -14,6 +14,7 @@ module cube_router_tb;
   logic         cfg_clk;
   logic         cfg_rst_n;
   logic         scan_clk;
+  logic         scan_mode;
   logic [3:0]   rx_rst_n;
   wire  [3:0]   rx_clk;
   wire  [31:0]  rx_data [4];
@@ -85,7 +86,7 @@ module cube_router_tb;
     .csr_ack         (csr_ack),
     .csr_rdata       (csr_rdata),
     .scan_clk        (scan_clk),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_en         (1'b0),
     .scan_in         (20'b0),
     .scan_out        (scan_out)
@@ -150,6 +151,7 @@ module cube_router_tb;
   localparam realtime SCAN_PERIOD = 10.0;
 
   bit      clocks_go;
+  bit      power_on;
   realtime cfg_origin;
 
   initial begin
@@ -371,6 +373,10 @@ module cube_router_tb;
   localparam int RX_RESET_CYCLES   = 16;
   localparam int CFG_RESET_CYCLES  = 8;
 
+  // Release passes the synchronizer in 2 to 4 cycles, and the held flit goes
+  // in the cycle after that
+  localparam int HELD_FLIT_CYCLES  = 5;
+
   // Core reset: requests in the router are lost once the reset has acted
   task automatic core_reset_pulse(int length);
     for (int k = 0; k < 4; k++) begin
@@ -582,22 +588,43 @@ module cube_router_tb;
       fail("link 2: SEQ_ERRORS did not count the lost packet");
 
     // Both token pools empty at once: host 0 takes no response while writes
-    // and reads fill the cube's input buffer behind a full response queue
-    note("both token pools empty");
+    // and reads fill the cube's input buffer behind a full response queue.
+    // Once the cube has stopped freeing entries and its buffer is nearly
+    // full, the next read is dropped and the rest of the pool is spent
+    // behind it, so its replay must go without a token.
+    note("both token pools empty, with a replay");
     cube_queue_limit[0] = 2;
     ready_mode[0] = READY_LOW;
-    for (int i = 0; i < 40; i++)
-      push(0, (i % 2) ? request_write(0, cube_for_link(0)) : request_read(0, cube_for_link(0)));
+    for (int i = 0; i < 46; i++)
+      push(0, (i % 2 && i < 16) ? request_write(0, cube_for_link(0))
+                                : request_read(0, cube_for_link(0)));
     begin
-      int waited;
+      int     waited;
+      longint drops;
       waited = 0;
-      while (!(rx_occupancy[0] >= cube_capacity[0] - 1 && tx_tokens[0] < 2) && waited < 3000) begin
+      while (!(tx_tokens[0] < 2 && out_count[0] >= cube_queue_limit[0] &&
+               rx_occupancy[0] >= cube_capacity[0] - 2) && waited < 3000) begin
+        cycles(1);
+        waited++;
+      end
+      drops = rx_drops[0];
+      inject_rx_corrupt[0] = 1;
+      waited = 0;
+      while (rx_drops[0] == drops && waited < 500) begin
+        cycles(1);
+        waited++;
+      end
+      if (rx_drops[0] == drops)
+        fail("link 0: no drop state from the injected request error");
+      waited = 0;
+      while (!(rx_occupancy[0] >= cube_capacity[0] - 1 && tx_tokens[0] < 2 && !rx_drop[0]) &&
+             waited < 3000) begin
         cycles(10);
         waited += 10;
       end
       if (waited >= 3000)
-        fail($sformatf("link 0 never reached both pools empty (cube buffer %0d, cube tokens %0d)",
-                       rx_occupancy[0], tx_tokens[0]));
+        fail($sformatf("link 0 never reached both pools empty (cube buffer %0d, cube tokens %0d, drop state %0d)",
+                       rx_occupancy[0], tx_tokens[0], rx_drop[0]));
     end
     cycles(200);
     ready_mode[0] = READY_ALWAYS;
@@ -650,6 +677,57 @@ module cube_router_tb;
       cycles(300);
     end
 
+    // A write's data flit held at one port through a core reset is taken in
+    // the first cycle after it and dropped, while a header offered at the
+    // other port during the reset is kept. The held flit's high half reads as
+    // a read header, so a router that took it as a new packet sends a stray
+    // request.
+    for (int h = 0; h < 2; h++) begin
+      int offered;
+      note($sformatf("write data flit held at host port %0d through a core reset", h));
+      drain(3000);
+      hold_data[h] = 1;
+      id = request_write(h, cube_for_link(2));
+      rq_data[id][127:64] = make_header(CMD_RD, 2'd1, rq_cube[id], 11'd5, 34'h3_ffff_fff0);
+      push(h, id);
+      for (int waited = 0; waited < 200 && rq_state[id] != RQ_SENT; waited++)
+        cycles(1);
+      if (rq_state[id] != RQ_SENT)
+        fail("write header not taken before the core reset");
+      cycles(3);
+      fork
+        core_reset_pulse(CORE_RESET_CYCLES);
+        begin
+          cycles(8);
+          hold_data[h] = 0;
+          offered = request_read(1 - h, cube_for_link(1));
+          push(1 - h, offered);
+        end
+      join
+      begin
+        int waited;
+        waited = 0;
+        @(posedge core_clk);
+        while (!(h == 0 ? host0_req_valid === 1'b1 && host0_req_ready === 1'b1
+                        : host1_req_valid === 1'b1 && host1_req_ready === 1'b1) && waited < 50) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        note($sformatf("held data flit taken %0d cycles after core_rst_n rose", waited));
+        if (waited > HELD_FLIT_CYCLES)
+          fail($sformatf("held data flit taken %0d cycles after core_rst_n rose, at most %0d allowed",
+                         waited, HELD_FLIT_CYCLES));
+      end
+      id = request_read(h, rq_cube[id]);
+      push(h, id);
+      wait_links_up(3000);
+      wait_done(id, 500);
+      wait_done(offered, 500);
+      settle(100);
+    end
+    traffic(1, 50, 20, 4'b1111, 4'b1111);
+    cycles(200);
+
     // cfg_rst_n alone, in different cycles of a register access
     for (int pass = 0; pass < 4; pass++) begin
       note($sformatf("register reset %0d", pass));
@@ -699,26 +777,53 @@ module cube_router_tb;
     cycles(500);
   endtask
 
-  // Receive resets alone, released in every UI of a flit and both rx_clk phases
+  // The first IRTRY after a receive reset comes within the first phase's
+  // 64 cycles, or after all of them and four packets in the other phase
+  realtime recovery_start [4];
+  longint  recovery_irtry [4];
+  bit      recovery_watch [4];
+
+  always @(posedge core_clk)
+    for (int k = 0; k < 4; k++)
+      if (recovery_watch[k] && rx_irtry_seen[k] != recovery_irtry[k]) begin
+        real waited;
+        recovery_watch[k] = 0;
+        waited = (rx_irtry_time[k] - recovery_start[k]) / core_period;
+        note($sformatf("link %0d: first IRTRY %0.1f cycles after the receive reset", k, waited));
+        if (waited >= IRTRY_INTERVAL && waited < IRTRY_INTERVAL + 8)
+          fail($sformatf("link %0d: IRTRY %0.1f cycles after a receive reset, inside the second phase's first packets",
+                         k, waited));
+      end
+
+  // Receive resets alone, each link released in every UI of a flit and in
+  // both rx_clk phases
   task automatic run_rxresets();
     int id;
     traffic(1, 50, 10, 4'b1111, 4'b1111);
     cycles(300);
-    for (int pass = 0; pass < 8; pass++) begin
+    for (int pass = 0; pass < 16; pass++) begin
       int      k;
+      int      position;
       realtime offset;
       k = pass % 4;
-      offset = (pass < 4) ? core_period / 8.0 : core_period * 3.0 / 8.0;
-      note($sformatf("receive reset of link %0d, released in UI %0d", k, (pass + pass / 4) % 4));
+      position = (k + pass / 4) % 4;
+      offset = (pass / 4 % 2) ? core_period * 3.0 / 8.0 : core_period / 8.0;
+      note($sformatf("receive reset of link %0d, released in UI %0d", k, position));
       // falling just before a core_clk edge
       @(posedge core_clk);
       #(core_period - 0.010 * (1 + pass % 3));
-      rx_reset_pulse(k, (pass + pass / 4) % 4, offset);
+      rx_reset_pulse(k, position, offset);
+      recovery_start[k] = $realtime;
+      recovery_irtry[k] = rx_irtry_seen[k];
+      recovery_watch[k] = 1;
       // a request to that link in the first cycle after the release
       id = request_read(1, cube_for_link(k));
       push(1, id);
-      cycles(400);
+      cycles(250);
       wait_done(id, 1000);
+      if (recovery_watch[k])
+        fail($sformatf("link %0d: no IRTRY after a receive reset", k));
+      recovery_watch[k] = 0;
     end
     cycles(300);
   endtask
@@ -800,9 +905,10 @@ module cube_router_tb;
     // A response whose tag index is not in use
     note("response with an unused tag");
     inject_bogus_response[2] = 1;
-    bogus_responses = 1;
+    inject_bogus_read[3] = 1;
+    bogus_responses = 2;
     cycles(200);
-    csr_expect(RESPONSE_ERRORS, '1, 32'd1, "RESPONSE_ERRORS");
+    csr_expect(RESPONSE_ERRORS, '1, 32'd2, "RESPONSE_ERRORS");
     csr_expect(STATUS, 32'h0000_0200, 32'h0000_0200, "STATUS.RESPONSE_ERROR");
     csr_write_word(STATUS, 32'h0000_0200);
     csr_expect(STATUS, 32'h0000_0300, 32'h0, "STATUS error bits after clearing");
@@ -818,6 +924,7 @@ module cube_router_tb;
       cube_turnaround[1] = (pass == 2) ? 4 : 80;
       cube_errors_allowed[1] = 1;
       cube_restart_allowed[1] = 1;
+      inject_ts_corrupt[1] = (pass == 0) ? 5 : 0;
       csr_write_word(link_register(1, LINK_CTRL), 32'h1);
       csr_expect(link_register(1, LINK_CTRL), 32'h1, 32'h0, "CTRL.RETRAIN reads 0");
       token_pool_live[1] = pool;
@@ -834,8 +941,11 @@ module cube_router_tb;
                        rx_max_occupancy[1], pool));
     end
 
-    // Stored slips: wrong ones keep the link down, right ones bring it up
+    // Stored slips: wrong ones keep the link down, right ones bring it up.
+    // The cube starts its flits one UI later after the restart, so the
+    // stored boundary is on the wrong edge and must be found again.
     note("SLIP_MANUAL on link 2");
+    flit_phase_next[2] = (flit_phase[2] + 1) % 4;
     csr_write_word(link_register(2, LINK_SLIP0), slips[2][0] ^ 32'h0000_0400);
     cube_errors_allowed[2] = 1;
     cube_restart_allowed[2] = 1;
@@ -867,6 +977,28 @@ module cube_router_tb;
     if (rx_irtry_seen[2] == irtry_before || tx_replays[2] == replays_before)
       fail("link 2: a wrong slip brought no IRTRY from the router and no replay");
     csr_write_word(link_register(2, LINK_CTRL), 32'h0);
+
+    // The other links restart on their stored slips, each cube one UI later
+    note("SLIP_MANUAL restart of links 0, 1 and 3");
+    for (int k = 0; k < 4; k++) begin
+      if (k == 2)
+        continue;
+      flit_phase_next[k] = (flit_phase[k] + 1) % 4;
+      cube_errors_allowed[k] = 1;
+      cube_restart_allowed[k] = 1;
+      inject_ts_corrupt[k] = k + 3;
+      csr_write_word(link_register(k, LINK_SLIP0), slips[k][0]);
+      csr_write_word(link_register(k, LINK_SLIP1), slips[k][1]);
+      csr_write_word(link_register(k, LINK_CTRL), 32'h3);
+    end
+    wait_links_up(2000);
+    settle(50);
+    for (int k = 0; k < 4; k++) begin
+      csr_expect(link_register(k, LINK_SLIP0), '1, slips[k][0], $sformatf("SLIP0 of link %0d", k));
+      csr_write_word(link_register(k, LINK_CTRL), 32'h0);
+    end
+    for (int i = 0; i < 16; i++)
+      push(i % 2, request_read(i % 2, cube_for_link(i % 4)));
   endtask
 
   // Receive clocks 100 ppm fast and slow
@@ -942,6 +1074,21 @@ module cube_router_tb;
     cube_hold[1] = 0;
     drain(3000);
 
+    // the other three pools run empty in turn
+    for (int k = 0; k < 4; k++) begin
+      if (k == 1)
+        continue;
+      note($sformatf("tag pool of link %0d runs empty", k));
+      cube_hold[k] = 1;
+      for (int i = 0; i < 132; i++)
+        push(k % 2, request_read(k % 2, cube_for_link(k)));
+      cycles(400);
+      if (index_used[k] != 128)
+        fail($sformatf("link %0d holds %0d tag indices with its pool exhausted", k, index_used[k]));
+      cube_hold[k] = 0;
+      drain(3000);
+    end
+
     // a replay beside new requests, and answers in any order
     note("replay beside new requests");
     for (int k = 0; k < 4; k++)
@@ -1005,6 +1152,7 @@ module cube_router_tb;
   initial begin
     core_rst_n    = 1'b0;
     cfg_rst_n     = 1'b0;
+    scan_mode     = 1'b0;
     rx_rst_n      = 4'b0;
     cfg_in_reset  = 0;
     core_in_reset = 0;
@@ -1031,6 +1179,7 @@ module cube_router_tb;
       link_ppm[k] = 0.0;
       link_offset[k] = random_range(0, 999) * 0.001 * core_period;
       flit_phase[k] = random_range(0, 3);
+      flit_phase_next[k] = flit_phase[k];
       for (int l = 0; l < 32; l++)
         lane_skew[k][l] = random_range(0, 3);
       lane_skew[k][random_range(0, 15)] = 0;
@@ -1045,6 +1194,7 @@ module cube_router_tb;
     for (int h = 0; h < 2; h++) begin
       generate_on[h] = 0;
       ready_mode[h] = READY_ALWAYS;
+      hold_data[h] = 0;
       directed_read[h] = 0;
       directed_write[h] = 0;
     end
@@ -1053,25 +1203,14 @@ module cube_router_tb;
     models_go = 1;
 
     // Reset at the stated lengths, rx_clk running
-    fork
-      begin
-        cycles(5);
-        core_in_reset = 1;
-        cycles(CORE_RESET_CYCLES + 4);
-        core_in_reset = 0;
-        #(core_period / 4.0);
-        core_rst_n = 1'b1;
-      end
-      begin
-        #(RX_RESET_CYCLES * core_period * 1.25);
-        rx_rst_n = 4'hf;
-      end
-      begin
-        repeat (CFG_RESET_CYCLES + 2) @(posedge cfg_clk);
-        #1;
-        cfg_rst_n = 1'b1;
-      end
-    join
+    power_on = 1;
+    cycles(5);
+    core_in_reset = 1;
+    cycles(CORE_RESET_CYCLES + 4);
+    core_in_reset = 0;
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+    wait (rx_rst_n === 4'hf && cfg_rst_n === 1'b1);
 
     wait_links_up(2000);
     cycles(20);
@@ -1100,7 +1239,42 @@ module cube_router_tb;
       note($sformatf("link %0d: %0d requests at the cube, %0d response flits, %0d drop states, %0d replays, depth %0d",
                      k, rx_requests[k], tx_new_flits[k], rx_drops[k], tx_replays[k], rx_depth[k]));
     note($sformatf("%0d requests, %0d token returns measured", request_count, token_samples));
+    scan_clock_check();
     finish_run();
+  end
+
+  // scan_mode hands every clock root to scan_clk, so each tx_clk follows
+  // it. The cubes stop listening first, because the lanes then carry junk.
+  task automatic scan_clock_check();
+    models_go = 0;
+    @(posedge scan_clk);
+    scan_mode = 1'b1;
+    repeat (4) @(posedge scan_clk);
+    for (int i = 0; i < 8; i++) begin
+      @(posedge scan_clk);
+      #(SCAN_PERIOD / 4.0);
+      if (tx_clk !== 4'hf)
+        fail($sformatf("tx_clk %b a quarter period after a rising scan_clk in scan mode", tx_clk));
+      @(negedge scan_clk);
+      #(SCAN_PERIOD / 4.0);
+      if (tx_clk !== 4'h0)
+        fail($sformatf("tx_clk %b a quarter period after a falling scan_clk in scan mode", tx_clk));
+    end
+    scan_mode = 1'b0;
+  endtask
+
+  // The receive and register resets of power-on run beside the core's
+  initial begin
+    wait (power_on);
+    #(RX_RESET_CYCLES * core_period * 1.25);
+    rx_rst_n = 4'hf;
+  end
+
+  initial begin
+    wait (power_on);
+    repeat (CFG_RESET_CYCLES + 2) @(posedge cfg_clk);
+    #1;
+    cfg_rst_n = 1'b1;
   end
 
   task automatic finish_run();

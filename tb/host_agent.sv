@@ -22,8 +22,8 @@ module host_agent
   int      next_link;
   int      link_turn;
   bit      read_turn [LINKS];
-  bit      held_low  [3];
-  int      took_link [3];
+  bit      held_low  [4];
+  int      took_link [4];
   bit      taken;
   int      id;
   int      link;
@@ -38,7 +38,7 @@ module host_agent
     link_turn = 0;
     for (int k = 0; k < LINKS; k++)
       read_turn[k] = 1'b1;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       held_low[i]  = 1'b1;
       took_link[i] = -1;
     end
@@ -111,7 +111,7 @@ module host_agent
           current = -1;
         end
       end
-      if (current >= 0 && !random_chance(generate_gaps[HOST])) begin
+      if (current >= 0 && !(beat > 0 && hold_data[HOST]) && !random_chance(generate_gaps[HOST])) begin
         req_valid <= #(core_period / 4.0) 1'b1;
         req_flit  <= #(core_period / 4.0) request_flit(current, beat);
       end else begin
@@ -131,15 +131,15 @@ module host_agent
       host_response_count[HOST]++;
       if (id >= 0 && rq_link[id] >= 0) begin
         link = rq_link[id];
-        // Freed three cycles ago, unless held in those cycles
+        // Freed four cycles ago, unless held in those cycles
         counted = 1'b1;
-        for (int i = 0; i < 3; i++)
+        for (int i = 0; i < 4; i++)
           if (held_low[i] || (took_link[i] >= 0 && took_link[i] != link))
             counted = 1'b0;
-        token_flit_taken(link, $realtime - 3.0 * core_period, counted);
+        token_flit_taken(link, $realtime - 4.0 * core_period, counted);
       end
     end
-    for (int i = 2; i > 0; i--) begin
+    for (int i = 3; i > 0; i--) begin
       held_low[i]  = held_low[i - 1];
       took_link[i] = took_link[i - 1];
     end
