@@ -72,6 +72,10 @@ Bits      Field      Meaning
 63:59     TOTAL      running token total of the sender, section 6
 ========  =========  ========================================================
 
+Fields that a packet does not use are zero: CUBE, TAG and ADDR in NULL and
+IRTRY packets (but for START), and ADDR in responses. A receiver ignores
+them.
+
 2.3 Tail
 --------
 
