@@ -27,7 +27,7 @@ step() {
 
 # Sign-off verdicts below PASS that still exit 0 are fine here, since --only
 # leaves checks out; a failing check gives SIGNOFF FAIL and exit 1.
-step lock-design-bench signoff run signoff/cube_router.toml --only lock,design,bench --out build/ci/function
+step function signoff run signoff/cube_router.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step partition-placement make --no-print-directory THREADS="$THREADS" place-link synth-top
 step partition-equivalence make --no-print-directory THREADS="$THREADS" equiv-link
 step early-cube_link signoff run signoff/cube_link.toml --early build/flow/cube_link/placed.def --out build/ci/early_cube_link
