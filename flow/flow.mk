@@ -39,8 +39,10 @@ FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
 TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,cts_setup.tcl cts_repair.tcl window_report.tcl)
 TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl)
 TOP_ROUTE_SCRIPTS := $(ROOT)/flow/scripts/top_grt_setup.tcl $(ROOT)/tools/pnr/top_grt.tcl
+TOP_DRT_SCRIPTS := $(ROOT)/flow/scripts/top_drt_setup.tcl
 TOP_FINAL_SCRIPTS := $(ROOT)/flow/scripts/top_final_setup.tcl
-PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_FINAL_SCRIPTS), \
+PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_DRT_SCRIPTS) \
+                  $(TOP_FINAL_SCRIPTS), \
                   $(FLOW_SCRIPTS))
 
 # -----------------------------------------------------------------------------
@@ -266,7 +268,7 @@ $(TOP)/grt.odb: $(TOP)/grt.hash
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
 $(TOP)/route.hash: $(TOP)/grt.odb FORCE
-	$(call content_hash,$(TOP)/grt.odb $(ROOT)/flow/cube_router/config.mk,$(THREADS))
+	$(call content_hash,$(TOP)/grt.odb $(ROOT)/flow/cube_router/config.mk $(TOP_DRT_SCRIPTS),$(THREADS))
 
 $(TOP)/routed.odb: $(TOP)/route.hash
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

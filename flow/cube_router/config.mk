@@ -84,6 +84,7 @@ export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
 # -----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_grt_setup.tcl
 export ROUTER_GRT_TCL         = $(FLOW_ROOT)/tools/pnr/top_grt.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_drt_setup.tcl
 
 # M8 and M9 carry only the power straps. The platform gives them no
 # resistance, which stops the final report's drop analysis.
