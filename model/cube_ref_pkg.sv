@@ -61,6 +61,7 @@ package cube_ref_pkg;
   // Testbench settings shared by the agents
   // ===========================================================================
   bit      models_go;
+  bit      core_reset_acted;
   bit      core_in_reset;
   real     link_ppm    [4];
   realtime link_offset [4];
@@ -1082,6 +1083,19 @@ package cube_ref_pkg;
                                 header_lng(first)));
       return;
     end
+
+    // Unused fields of NULL and IRTRY
+    if (cmd == CMD_NULL || cmd == CMD_IRTRY) begin
+      bit [49:0] unused;
+      unused = first[57:8];
+      if (cmd == CMD_IRTRY)
+        unused[24 - 8] = 1'b0;
+      if (unused != 0)
+        fail($sformatf("link %0d: router %s with CUBE %h TAG %h ADDR %h, unused fields must be zero",
+                       k, (cmd == CMD_NULL) ? "NULL" : "IRTRY", header_cube(first),
+                       header_tag(first), header_addr(first)));
+    end
+
     if (injected) begin
       enter_drop(k);
       return;

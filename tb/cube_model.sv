@@ -166,7 +166,7 @@ module cube_model
 
   task automatic take_ui(bit rising);
     bit [31:0] ui;
-    if (!models_go)
+    if (!models_go || !core_reset_acted)
       return;
     ui = tx_data;
     for (int i = 15; i > 0; i--) begin

@@ -198,6 +198,7 @@ module cube_router_tb;
   // Register port, four-phase on cfg_clk
   // ===========================================================================
   bit cfg_in_reset;
+  bit cfg_reset_acted;
   bit csr_timed_out;
 
   initial begin
@@ -425,6 +426,42 @@ module cube_router_tb;
     cfg_in_reset = 0;
     cfg_rst_n = 1'b1;
   endtask
+
+  // ===========================================================================
+  // Clock lanes in functional mode
+  // ===========================================================================
+  // Once a link has started after reset, every rising core_clk edge leaves
+  // tx_clk at 1 and every falling edge leaves it at 0. A lane is watched from
+  // its first rise after core_rst_n rises until the pin falls or scan mode
+  // begins, because tx_clk is held low while the core is in reset.
+  bit [3:0] lane_started;
+
+  always @(negedge core_rst_n or posedge scan_mode)
+    lane_started = '0;
+
+  for (genvar k = 0; k < 4; k++) begin : clock_lane
+    always @(posedge tx_clk[k])
+      if (core_reset_acted && core_rst_n === 1'b1 && scan_mode === 1'b0)
+        lane_started[k] = 1'b1;
+  end
+
+  task automatic clock_lane_check(bit level);
+    string edge_name;
+    edge_name = "falling";
+    if (level)
+      edge_name = "rising";
+    #(core_period / 4.0);
+    for (int k = 0; k < 4; k++)
+      if (lane_started[k] && scan_mode === 1'b0 && tx_clk[k] !== level)
+        fail($sformatf("tx_clk%0d is %b a quarter period after a %s core_clk edge", k, tx_clk[k],
+                       edge_name));
+  endtask
+
+  always @(posedge core_clk)
+    clock_lane_check(1'b1);
+
+  always @(negedge core_clk)
+    clock_lane_check(1'b0);
 
   // ===========================================================================
   // Checks at the end of a run
@@ -1202,11 +1239,17 @@ module cube_router_tb;
     clocks_go = 1;
     models_go = 1;
 
-    // Reset at the stated lengths, rx_clk running
+    // Power-on resets at the stated lengths, rx_clk running. Every flop
+    // starts in an unknown state, so outputs are judged only once each reset
+    // has acted. The core leaves reset after the register port's cfg_clk side
+    // has been reset, so that it takes no request from that side's old state.
     power_on = 1;
     cycles(5);
+    core_reset_acted = 1;
     core_in_reset = 1;
     cycles(CORE_RESET_CYCLES + 4);
+    wait (cfg_reset_acted);
+    @(posedge core_clk);
     core_in_reset = 0;
     #(core_period / 4.0);
     core_rst_n = 1'b1;
@@ -1272,8 +1315,12 @@ module cube_router_tb;
 
   initial begin
     wait (power_on);
-    repeat (CFG_RESET_CYCLES + 2) @(posedge cfg_clk);
+    repeat (5) @(posedge cfg_clk);
+    cfg_reset_acted = 1;
+    cfg_in_reset = 1;
+    repeat (CFG_RESET_CYCLES - 3) @(posedge cfg_clk);
     #1;
+    cfg_in_reset = 0;
     cfg_rst_n = 1'b1;
   end
 

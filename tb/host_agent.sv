@@ -85,12 +85,14 @@ module host_agent
   endfunction
 
   // Inputs change a quarter period after the edge, clear of the design's
-  // clock muxes, which deliver the edge a few delta cycles late.
+  // clock muxes, which deliver the edge a few delta cycles late. Outputs are
+  // not judged before the power-on reset has acted, because every flop
+  // starts in an unknown state.
   always @(posedge core_clk) begin
     // ---------------------------------------------------------------------------
     // Request channel
     // ---------------------------------------------------------------------------
-    taken = (req_valid === 1'b1) && (req_ready === 1'b1);
+    taken = core_reset_acted && (req_valid === 1'b1) && (req_ready === 1'b1);
     if (core_in_reset && req_ready === 1'b1)
       fail($sformatf("host %0d: req_ready high while the core is in reset", HOST));
     if (taken) begin
@@ -126,7 +128,7 @@ module host_agent
     if (core_in_reset && rsp_valid === 1'b1)
       fail($sformatf("host %0d: rsp_valid high while the core is in reset", HOST));
     link = -1;
-    if (rsp_valid === 1'b1 && rsp_ready === 1'b1) begin
+    if (core_reset_acted && rsp_valid === 1'b1 && rsp_ready === 1'b1) begin
       id = host_response_flit(HOST, rsp_flit, core_cycle);
       host_response_count[HOST]++;
       if (id >= 0 && rq_link[id] >= 0) begin
