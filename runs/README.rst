@@ -26,6 +26,10 @@ cube_link-04-routed      cube_link   routed       -68.5 (5)  -2,049     -54.8 (5
 cube_router-01           top         placement    -33 (6)    --         --         --        --   35,316   --
 cube_router-03-placed    top         placement    +56.5 (6)  --         --         --        --   37,199   --
 cube_router-04           top         clock tree   -83.4 (6)  --         -112.5     --        --   38,245   --
+cube_router-05-trunk     top         global rt.   -739 (7)   -23,677    -82.6      69        --   49,183   --
+cube_router-06-route     top         detail rt.   -117 (7)   --         -82.6      0         946  --       --
+cube_router-07-tag-pins  top         routed, GDS  -89.2 (8)  --         -83.9 (8)  0         0    --       --
+cube_link-06-rebuild     cube_link   routed, GDS  -22.8 (5)  -501       -15.7 (5)  0         0    26,071   --
 =======================  ==========  ===========  =========  =========  =========  ========  ===  =======  =========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
