@@ -94,3 +94,8 @@ reason = "scan flops are swapped in and stitched during placement, and functiona
 module = "register_port"
 text   = ["default: begin"]
 reason = "both state machines reset to a named state and move only between named states, so no input reaches the unused codes"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+reason = "each receive reset pin goes straight to its partition, whose reset synchronizers on both sides of the rx FIFO pass the partition's own crossings check"
