@@ -72,10 +72,10 @@ R8    With both Gray pointers at  serious   Each side's reset is        fixed; p
       phantom entries.                      minimum lengths cover the
                                             pointer synchronizers
                                             (section 1.5).
-R9    At SS the RVT launch stage  serious   SLVT launch cells on one    fixed in the
-      needs about 60 ps of a                leaf buffer, the window     specification; the
-      window, and at the top the            signed in flat timing,      per-lane report is
-      partition's lumped arcs               views written without       not yet run (open)
+R9    At SS the RVT launch stage  serious   SLVT launch cells on one    open; the per-lane
+      needs about 60 ps of a                leaf buffer, the window     report misses by 23
+      window, and at the top the            signed in flat timing,      ps at SS (run
+      partition's lumped arcs               views written without       cube_link-05)
       add about 0.2 ``P``.                  ``set_driving_cell``
                                             (section 5.2).
 R10   The 52% outline at 3:1 is   serious   Channels may shrink to      fixed; the floorplan
@@ -85,16 +85,16 @@ R10   The 52% outline at 3:1 is   serious   Channels may shrink to      fixed; t
       buffer and its halos.                 a miss of 52% is listed
                                             with its cause (section
                                             2.1).
-R11   A tag macro's Liberty       minor     Macro clocks are gated by   fixed in the
-      gives 5.7 mW with both                their enables, and the IR   specification; power
-      clocks running, against               analysis carries the        and IR not yet run
-      the 2 mW of the IR basis.             larger of the basis and     (open)
+R11   A tag macro's Liberty       minor     Macro clocks are gated by   fixed; power and IR
+      gives 5.7 mW with both                their enables, and the IR   pass in sign-off at
+      clocks running, against               analysis carries the        both levels (run
+      the 2 mW of the IR basis.             larger of the basis and     signoff-01)
                                             the workload's figure
                                             (section 4).
-R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed in the
-      one input depends on the              arcs have fixed             specification; the
-      state of the other, and               conditions, and the window  per-lane report is
-      ``tx_clk`` alternates                 of each edge is derived     not yet run (open)
+R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed for the merge;
+      one input depends on the              arcs have fixed             the window is still
+      state of the other, and               conditions, and the window  open by 23 ps at SS
+      ``tx_clk`` alternates                 of each edge is derived     (run cube_link-05)
       between those states, so              from Liberty (section
       data minus clock misses               5.2).
       the window once OCV is
