@@ -7,6 +7,10 @@ own beside this file. Timing is at SS (0.63 V, 100 C) with 5% derates and
 28/10 ps uncertainty. Placed figures use placement-estimated parasitics and
 ideal clocks, and treat the typical-only SRAM views as estimates.
 
+The figures of the last whole sign-off run are kept in ``signoff.csv``,
+which ``signoff run signoff/cube_link.toml --record`` writes; sign-off's
+record check compares later runs with it.
+
 1 Table of runs
 ===============
 
