@@ -52,11 +52,11 @@ set source_net [[lindex $clock_iterms 0] getNet]
 # -----------------------------------------------------------------------------
 # Leaf buffers
 # -----------------------------------------------------------------------------
-# The cluster is cut by x into TX_LEAF_COUNT groups in pin order, each on a
-# strong leaf buffer below its middle. With more than one group, a buffer of
-# their own drives all the leaves, so data and tx_clk share the clock path
-# up to it. The cells are wired before the tree and kept dont_touch, so the
-# tree ends at the first of them.
+# The cluster spans about 56 um of pins, too far for one leaf net: the far
+# lanes' clock came 11 ps after tx_clk's through the wire alone. It is cut by
+# x into TX_LEAF_COUNT groups of whole lanes, each on a leaf buffer below its
+# middle. The cells are wired before the tree and kept dont_touch, so the
+# tree ends at their root.
 set rows {}
 foreach row [$block getRows] {
   lappend rows [list [lindex [$row getOrigin] 1] $row]
@@ -70,56 +70,64 @@ proc place_below {inst x row} {
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {$x0 + (($x - $x0) / $site) * $site}] [lindex [$row getOrigin] 1]
   $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
 }
 
-proc mean_x {iterms} {
-  set sum 0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [lindex [[$iterm getInst] getLocation] 0]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
-set by_x {}
+# Lanes by x, each with its four clock pins
+set lanes {}
 foreach iterm $clock_iterms {
-  lappend by_x [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+  dict lappend lanes [lindex [[$iterm getInst] getLocation] 0] $iterm
 }
-set clock_iterms [lmap item [lsort -integer -index 0 $by_x] {lindex $item 1}]
+set lane_xs [lsort -integer [dict keys $lanes]]
 
-set leaf_master [$db findMaster $::env(TX_LEAF_BUFFER)]
 set count $::env(TX_LEAF_COUNT)
-set leaf_source $source_net
-if {$count > 1} {
-  set root [odb::dbInst_create $block [$db findMaster $::env(TX_ROOT_BUFFER)] tx_launch_root]
-  set leaf_source [odb::dbNet_create $block tx_launch_root_clk]
-  $leaf_source setSigType CLOCK
-  [$root findITerm A] connect $source_net
-  [$root findITerm Y] connect $leaf_source
-  place_below $root [mean_x $clock_iterms] [lindex $rows 7]
-}
 
-# The leaf nets span the cluster, so their far pins come near the clock
-# slew limit. Double width and spacing on the clock layers lower their
-# resistance.
 create_ndr -name tx_leaf_rule -width {M4:M5 *2} -spacing {M4:M5 *2}
 
-set total [llength $clock_iterms]
+proc tree_buffer {name master x row} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  place_below $inst $x $row
+  return [list $inst $net]
+}
+
+# Leaves, each below the middle of its lanes
+set leaf_master [$db findMaster $::env(TX_LEAF_BUFFER)]
+set nodes {}
+set total [llength $lane_xs]
 for {set group 0} {$group < $count} {incr group} {
-  set members [lrange $clock_iterms [expr {$group * $total / $count}] [expr {($group + 1) * $total / $count - 1}]]
-  set suffix [expr {$count > 1 ? $group : ""}]
-  set leaf [odb::dbInst_create $block $leaf_master tx_launch_leaf$suffix]
-  set leaf_net [odb::dbNet_create $block tx_launch_clk$suffix]
-  $leaf_net setSigType CLOCK
-  foreach iterm $members {
-    $iterm disconnect
-    $iterm connect $leaf_net
+  set xs [lrange $lane_xs [expr {$group * $total / $count}] [expr {($group + 1) * $total / $count - 1}]]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  lassign [tree_buffer tx_launch_leaf$group $leaf_master $x [lindex $rows 6]] leaf leaf_net
+  set members 0
+  foreach lane_x $xs {
+    foreach iterm [dict get $lanes $lane_x] {
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr members
+    }
   }
-  [$leaf findITerm A] connect $leaf_source
-  [$leaf findITerm Y] connect $leaf_net
-  place_below $leaf [mean_x $members] [lindex $rows 6]
   $leaf_net setDoNotTouch 1
   assign_ndr -ndr tx_leaf_rule -net [$leaf_net getName]
-  puts "cts_setup: [llength $members] launch clock pins on [$leaf getName]"
+  lappend nodes [list $leaf $x]
+  puts "cts_setup: $members launch clock pins on [$leaf getName]"
 }
-$leaf_source setDoNotTouch [expr {$count > 1}]
+
+# One root below the cluster's middle drives every leaf, so only the leaf
+# buffer and its wires differ between a lane and tx_clk.
+set xs [lmap node $nodes {lindex $node 1}]
+set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+lassign [tree_buffer tx_launch_root [$db findMaster $::env(TX_ROOT_BUFFER)] $x [lindex $rows 7]] root root_net
+foreach node $nodes {
+  [[lindex $node 0] findITerm A] connect $root_net
+}
+$root_net setDoNotTouch 1
+assign_ndr -ndr tx_leaf_rule -net [$root_net getName]
+[$root findITerm A] connect $source_net
+foreach inst [$block getInsts] {
+  if {[string match tx_launch_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "cts_setup: launch tree of one root and $count leaves"

@@ -141,8 +141,9 @@ puts "pin_cells: $captured capture flops at the rx pins"
 # Merge cell and port buffer in the top row, the four launch flops in the
 # four rows below, in the order of the merge's inputs. Sign-off wants a
 # buffer at every port that switches, so each merge drives its port through
-# an SLVT buffer of its own, the same in every lane and in tx_clk.
-set buffer_master [[ord::get_db] findMaster $::env(TX_PORT_BUFFER)]
+# an SLVT buffer of its own. tx_clk's is weaker, to delay its edge.
+set lane_buffer  [[ord::get_db] findMaster $::env(TX_PORT_BUFFER)]
+set clock_buffer [[ord::get_db] findMaster $::env(TX_CLOCK_PORT_BUFFER)]
 set launched 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^tx_(data\[|clk$)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
@@ -154,6 +155,7 @@ foreach bterm [$block getBTerms] {
   }
   set merge [$driver getInst]
   set x [pin_x $bterm]
+  set buffer_master [expr {[$bterm getName] eq "tx_clk" ? $clock_buffer : $lane_buffer}]
 
   regsub -all {\W+} [$bterm getName] _ stem
   set stem [string trimright $stem _]

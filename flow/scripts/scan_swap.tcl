@@ -13,10 +13,18 @@ if {$scan_enable eq "NULL"} {
 
 # DFFHQN becomes SDFH and DFFLQN SDFL, at the same drive and Vt. The scan
 # input stays open until the chains are stitched after placement.
+# The tx launch flops stay plain. A scan flop's output edges are slower and
+# less even, and its chain connection loads one output of each pair, which
+# the transmit window cannot afford.
 set swapped 0
+set launch_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> edge drive suffix]} {
+    continue
+  }
+  if {[regexp {^u_tx_launch\..*u_(lane|clock)_merge\.u_(rise|fall)_(true|comp)$} [$inst getName]]} {
+    incr launch_flops
     continue
   }
   set scan_master [$db findMaster "SDF${edge}x${drive}_$suffix"]
@@ -44,11 +52,12 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan_swap: $swapped flip-flops swapped"
+puts "scan_swap: $swapped flip-flops swapped, $launch_flops tx launch flops left plain"
 
 set left {}
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF(H|L)Q} [[$inst getMaster] getName]]} {
+  if {[regexp {^DFF(H|L)Q} [[$inst getMaster] getName]] &&
+      ![regexp {^u_tx_launch\.} [$inst getName]]} {
     lappend left [$inst getName]
   }
 }

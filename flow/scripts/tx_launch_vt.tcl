@@ -61,3 +61,34 @@ foreach inst [lsort -unique $cluster] {
   }
 }
 puts "tx_launch_vt: $moved cells of the launch cluster in SLVT"
+
+# -----------------------------------------------------------------------------
+# Clock lane
+# -----------------------------------------------------------------------------
+# Stronger flops and a weaker merge cell on the tx_clk lane delay the clock
+# edge at its pin by about 8 ps against the data lanes, which centres the
+# lanes in the window at both corners (runs/cube_link-07-launch.rst).
+set clock_cells {
+  DFFHQNx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL
+  DFFLQNx1_ASAP7_75t_SL DFFLQNx2_ASAP7_75t_SL
+  AO22x2_ASAP7_75t_SL   AO22x1_ASAP7_75t_SL
+}
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match u_tx_launch.u_clock_merge.* [$inst getName]]} {
+    continue
+  }
+  set name [[$inst getMaster] getName]
+  if {![dict exists $clock_cells $name]} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  if {[$inst swapMaster [$db findMaster [dict get $clock_cells $name]]]} {
+    incr resized
+  }
+  $inst setDoNotTouch 1
+}
+if {$resized != 5} {
+  error "tx_launch_vt: $resized cells of the clock lane resized, 5 expected"
+}
+puts "tx_launch_vt: clock lane resized"
