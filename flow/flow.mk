@@ -245,7 +245,8 @@ TOP_PICTURE = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl OPENRO
 
 $(TOP)/cts.hash: $(TOP)/placed.odb FORCE
 	$(call content_hash,$(TOP)/placed.odb $(ROOT)/flow/cube_router/config.mk $(TOP_TREE_SCRIPTS) \
-	  $(ROOT)/flow/scripts/stage_report.tcl,$(THREADS))
+	  $(ROOT)/flow/scripts/stage_report.tcl $(ROOT)/flow/scripts/test_nets.tcl \
+	  $(ROOT)/constraints/cube_router_shift.sdc,$(THREADS))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(TOP_ORFS) do-cts

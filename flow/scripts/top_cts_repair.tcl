@@ -245,9 +245,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # -----------------------------------------------------------------------------
+# Test nets
+# -----------------------------------------------------------------------------
+# The inverted scan_mode net reaches both clock multiplexers and the reset
+# bypass across the whole die.
+source [file join [file dirname [info script]] test_nets.tcl]
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 repair_timing_helper
+
 detailed_placement
 check_placement -verbose
 
