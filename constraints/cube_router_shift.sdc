@@ -71,6 +71,22 @@ set_input_delay {*}$scan -min 0             $scan_inputs
 set_output_delay {*}$scan -max $tester_delay [all_outputs]
 set_output_delay {*}$scan -min 0             [all_outputs]
 
+# -----------------------------------------------------------------------------
+# Link outputs
+# -----------------------------------------------------------------------------
+# The partitions' timing views are written in functional mode and have no arc
+# from scan_clk, so their link outputs get no clocked arrival here. The
+# tester does not sample them during shift, and the partition's own shift
+# constraints time them up to its pins, so only the wire from each partition
+# pin to its port is bounded, to one scan_clk period with the tester's delay
+# taken off.
+foreach link {0 1 2 3} {
+    set_max_delay $scan_period -ignore_clock_latency \
+        -from [get_pins "u_link$link/tx_clk"] -to [get_ports "tx_clk$link"]
+    set_max_delay $scan_period -ignore_clock_latency \
+        -from [get_pins "u_link$link/tx_data\[*\]"] -to [get_ports "tx_data$link\[*\]"]
+}
+
 # =============================================================================
 # Resets
 # =============================================================================
