@@ -256,6 +256,91 @@ source [file join [file dirname [info script]] test_nets.tcl]
 # -----------------------------------------------------------------------------
 repair_timing_helper
 
+# -----------------------------------------------------------------------------
+# Shift mode hold
+# -----------------------------------------------------------------------------
+# In shift mode scan_clk drives the cfg_clk tree and the much later core_clk
+# tree, so the register port's crossings and the cfg_clk chain's end become
+# paths of one clock with the difference of the insertions as hold skew.
+# They are repaired under the shift constraints alone, and the functional
+# ones are read again afterwards. The functional clocks are dropped first,
+# because the tx_clk clocks on the output ports would otherwise stay behind
+# as false hold misses that no buffer can mend.
+proc drop_clocks {clocks} {
+  foreach clock $clocks {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  delete_clock $clocks
+}
+
+drop_clocks [all_clocks]
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min
+
+# Delay buffers go ahead of the cfg_clk multiplexer's scan input until the
+# cfg_clk registers reach the core_clk registers' mean arrival. Hold buffers
+# alone would have to carry the whole difference on the crossings' data, and
+# broke their one-period bound in functional mode by 143 ps. The functional
+# cfg_clk tree is not changed.
+proc tree_registers {net} {
+  set pins {}
+  foreach item [tree_nets $net 0] {
+    foreach iterm [[lindex $item 0] getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+          && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins [[$iterm getInst] getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc delay_before {iterm name} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)] $name]
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  $net setDoNotTouch $held
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setOrient [[$iterm getInst] getOrient]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $output setDoNotTouch 1
+}
+
+set core_registers {}
+for {set k 0} {$k < [llength $::taps]} {incr k} {
+  lappend core_registers {*}[tap_registers $k]
+}
+set cfg_registers [tree_registers [$block findNet cfg_clk_root]]
+set scan_input [[$block findInst u_cfg_clock_mux.u_mux] findITerm B1]
+set core_mean [mean_arrival $core_registers]
+for {set index 0} {$index < 48 && [mean_arrival $cfg_registers] < $core_mean - $::env(TOP_DELAY_STEP) / 2.0} {incr index} {
+  delay_before $scan_input cfg_clk_scan_delay$index
+  estimate_parasitics -placement
+}
+puts [format "top_cts_repair: %d cfg_clk registers at %.1f ps mean in shift mode after %d delay buffers (core_clk %.1f)" \
+  [llength $cfg_registers] [mean_arrival $cfg_registers] $index $core_mean]
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_worst_slack -min
+
+drop_clocks [all_clocks]
+unset_case_analysis [get_ports {core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+read_sdc $::env(TIMING_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement -verbose
 
