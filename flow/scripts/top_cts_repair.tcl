@@ -336,7 +336,10 @@ report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_worst_slack -min
 
+# The shift bounds on the link outputs name no clock, so they outlive the
+# clocks and would cut the functional tx window. They are removed by name.
 drop_clocks [all_clocks]
+unset_path_exceptions -from [get_pins {u_link*/tx_clk u_link*/tx_data[*]}] -to [get_ports {tx_clk* tx_data*}]
 unset_case_analysis [get_ports {core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 read_sdc $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
