@@ -258,8 +258,11 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 # -----------------------------------------------------------------------------
 # Top layout: routing, GDS
 # -----------------------------------------------------------------------------
+# The tree's SDC is hashed too, because the hook's constraints change it
+# without changing the database.
 $(TOP)/grt.hash: $(TOP)/cts.odb FORCE
-	$(call content_hash,$(TOP)/cts.odb $(ROOT)/flow/cube_router/config.mk $(TOP_ROUTE_SCRIPTS),$(THREADS))
+	$(call content_hash,$(TOP)/cts.odb $(TOP_RESULTS)/4_cts.sdc $(ROOT)/flow/cube_router/config.mk \
+	  $(TOP_ROUTE_SCRIPTS),$(THREADS))
 
 $(TOP)/grt.odb: $(TOP)/grt.hash
 	$(TOP_ORFS) do-5_1_grt
