@@ -245,7 +245,8 @@ TOP_PICTURE = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl OPENRO
 
 $(TOP)/cts.hash: $(TOP)/placed.odb FORCE
 	$(call content_hash,$(TOP)/placed.odb $(ROOT)/flow/cube_router/config.mk $(TOP_TREE_SCRIPTS) \
-	  $(ROOT)/flow/scripts/stage_report.tcl,$(THREADS))
+	  $(ROOT)/flow/scripts/stage_report.tcl $(ROOT)/flow/scripts/test_nets.tcl \
+	  $(ROOT)/constraints/cube_router_shift.sdc,$(THREADS))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(TOP_ORFS) do-cts
@@ -257,8 +258,11 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 # -----------------------------------------------------------------------------
 # Top layout: routing, GDS
 # -----------------------------------------------------------------------------
+# The tree's SDC is hashed too, because the hook's constraints change it
+# without changing the database.
 $(TOP)/grt.hash: $(TOP)/cts.odb FORCE
-	$(call content_hash,$(TOP)/cts.odb $(ROOT)/flow/cube_router/config.mk $(TOP_ROUTE_SCRIPTS),$(THREADS))
+	$(call content_hash,$(TOP)/cts.odb $(TOP_RESULTS)/4_cts.sdc $(ROOT)/flow/cube_router/config.mk \
+	  $(TOP_ROUTE_SCRIPTS),$(THREADS))
 
 $(TOP)/grt.odb: $(TOP)/grt.hash
 	$(TOP_ORFS) do-5_1_grt
