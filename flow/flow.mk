@@ -45,6 +45,10 @@ PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS) $(TOP_ROUTE_SCR
                   $(TOP_FINAL_SCRIPTS), \
                   $(FLOW_SCRIPTS))
 
+# The partition's stages do not read the top's own hooks
+LINK_PLACE_SCRIPTS = $(filter-out $(ROOT)/flow/scripts/top_%,$(PLACE_SCRIPTS))
+TOP_PLACE_SCRIPTS  = $(PLACE_SCRIPTS)
+
 # -----------------------------------------------------------------------------
 # Content hashes
 # -----------------------------------------------------------------------------
@@ -103,7 +107,7 @@ $(1)/placed.odb: $(1)/place.hash
 
 $(1)/place.hash: $(1)/floorplan.odb FORCE
 	$$(call early_config,$(ROOT)/flow/$(2)/config.mk,$(1)/early_config.mk)
-	$$(call content_hash,$(1)/floorplan.odb $(1)/early_config.mk $(PLACE_SCRIPTS),$(THREADS))
+	$$(call content_hash,$(1)/floorplan.odb $(1)/early_config.mk $$($(3)_PLACE_SCRIPTS),$(THREADS))
 endef
 
 $(eval $(call orfs_level,$(LINK),cube_link,LINK))
@@ -139,7 +143,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 $(LINK)/floorplan.hash: $(LINK)/synth.v $(TOP)/synth.v FORCE
 	$(call early_config,$(ROOT)/flow/cube_link/config.mk,$(LINK)/early_config.mk)
 	$(call content_hash,$(LINK)/synth.v $(LINK)/synth.sdc $(TOP)/synth_area.txt \
-	  $(LINK)/early_config.mk $(PLACE_SCRIPTS),$(THREADS))
+	  $(LINK)/early_config.mk $(LINK_PLACE_SCRIPTS),$(THREADS))
 
 # The top takes whichever abstract the partition wrote last, so that a run of
 # the top never restarts the partition's own stages.
@@ -147,7 +151,7 @@ $(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
 	$(call early_config,$(ROOT)/flow/cube_router/config.mk,$(TOP)/early_config.mk)
 	$(call content_hash,$(TOP)/synth.v $(TOP)/synth.sdc $(LINK)/synth_area.txt $(LINK)/cube_link.lef \
 	  $(LINK)/cube_link_slow.lib $(LINK)/cube_link_fast.lib \
-	  $(TOP)/early_config.mk $(PLACE_SCRIPTS),$(THREADS))
+	  $(TOP)/early_config.mk $(TOP_PLACE_SCRIPTS),$(THREADS))
 
 # -----------------------------------------------------------------------------
 # Partition abstract
