@@ -139,3 +139,17 @@ check-lanes-bad:
 	! LANE_CORNER=FF LANE_LIBS="$(call CORNER_LIBS,FF)" LANE_NETLISTS=$(ROOT)/tests/cases/lane_late_tx.v \
 	  LANE_TOP=lane_late_tx LANE_SDC=$(ROOT)/tests/cases/lane_late_tx.sdc \
 	  LANE_REPORT=$(CHECK_DIR)/lanes_bad.rpt sta -no_splash -threads 1 -exit $(ROOT)/scripts/lane_report.tcl
+
+# -----------------------------------------------------------------------------
+# Transmit launch study
+# -----------------------------------------------------------------------------
+# Ideal lanes timed alone in the timer that sign-off runs, which the layout's
+# own timer did not match on this unplaced netlist.
+.PHONY: launch-study
+SLVT_CORNER_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)
+
+launch-study:
+	python3 $(ROOT)/scripts/launch_study.py --work $(CHECK_DIR)/launch_study \
+	  --timer "openroad -no_init -no_splash -threads 1 -exit" \
+	  --lefs $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --libs-ss $(call SLVT_CORNER_LIBS,SS) --libs-ff $(call SLVT_CORNER_LIBS,FF) | tee $(CHECK_DIR)/launch_study.txt

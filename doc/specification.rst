@@ -341,8 +341,8 @@ partition leaves                      450 ps, skew 40 ps inside
 top leaves                            450 ps
 ====================================  ==============================
 
-The ``tx_clk`` launch cluster of each link hangs on one leaf buffer and is
-the earliest leaf of its partition that the skew limit allows. Its latency
+The ``tx_clk`` launch cluster of each link hangs on four leaf buffers under
+one root, the earliest branch of its partition that the skew limit allows. Its latency
 from the partition's pin (``P``, at least about 67 ps with the multiplexer)
 counts against the transmit window at the top, section 5.2.
 
@@ -489,12 +489,31 @@ RVT, SS             falling         33.0 ps   27 ps    60 ps       none
 SLVT, FF            falling         7.8 ps    8 ps     15.8 ps     16 ps
 ==================  ==============  ========  =======  ==========  ==========
 
-Only SLVT closes the window, and at the falling edge at SS it leaves about
-2 ps for differences between lanes in the cluster's clock wires and in the
-merge-to-pin wires. The cluster is therefore built from SLVT cells on one
-leaf buffer, placed in lane order at the pins with matched output wires, and
-``tx_clk`` passes a small delay (about 8 ps at SS) to center it. The SLVT
-cells of the four clusters are a small part of the 28% SLVT limit.
+Only SLVT comes near the window. The table leaves out two terms that the
+layout cannot avoid: the buffer that sign-off needs at every port that
+switches, and the spread of each arc over the merge pins and pin
+capacitances that the timer takes at its late and early extremes. Both are
+counted by timing ideal lanes alone (``scripts/launch_study.py``, run by
+``make launch-study`` in the timer that sign-off runs, with a 30 ps clock
+slew, 5 fF loads and no wires). The lane and the ``tx_clk`` lane may differ,
+so that the clock lane's own delay centers the lanes. The best pairs are
+listed below, with the slack of the worst edge.
+
+==================================  ==================================  =======  =======
+Data lane (flops, merge, buffer)    Clock lane (flops, merge, buffer)   SS       FF
+==================================  ==================================  =======  =======
+DFFHQNx1, AO22x1, BUFx3             DFFHQNx2, AO22x1, BUFx2             -4.1 ps  +0.4 ps
+DFFHQNx1, AO22x2, BUFx4f            DFFHQNx2, AO22x1, BUFx2             -4.5     +0.3
+DFFHQNx1, AO22x2, BUFx4f            the same as the data lane           -12.0    -4.0
+==================================  ==================================  =======  =======
+
+No pair closes the window at SS, so even an ideal layout misses it there by
+about 4 ps. The window is carried as a risk of the specification's budget
+at SS. The layout keeps the second pair (the lane cells that the RTL
+instantiates, with the clock lane's cells swapped by the layout scripts),
+builds the cluster from SLVT cells placed in lane order at the pins, keeps
+the launch flops out of scan, and hangs the cluster on four leaves under one
+root. The figures of the routed partition are in run cube_link-07.
 
 At the top the partition is one Liberty cell, and OCV then falls on whole
 arcs that include ``P``, so the window would need about 0.2 ``P`` more
@@ -525,10 +544,9 @@ false paths between unlike edges        A lane changes only on the edge of the f
                                         never meets a falling ``tx_clk`` edge.
 ======================================  ==================================================
 
-The first routed partition misses this window (run cube_link-05). Its spread
-comes from the merge cell's rise and fall difference, the launch flops'
-output edges, the cluster on two leaves and the pin buffers, and the plan
-for the next layout is recorded there.
+The first routed partition missed this window by 23 ps at SS (run
+cube_link-05). Run cube_link-07 took the miss to 12.5 ps at SS and 5 ps at
+FF.
 
 5.3 Host and register ports
 ---------------------------
