@@ -270,6 +270,12 @@ module cube_router_tb;
   int token_pool_live     [4];
   int bogus_responses;
 
+  // Model counts at the last clear of the link counters
+  longint corrupted_at_clear [4];
+  longint lost_at_clear      [4];
+  longint irtry_at_clear     [4];
+  bit     crc_uncounted      [4];
+
   task automatic push(int host, int id);
     directed_id[host][directed_write[host]] = id;
     directed_write[host] = (directed_write[host] + 1) % DIRECTED;
@@ -391,6 +397,7 @@ module cube_router_tb;
     requests_doom();
     requests_lose_doomed();
     core_in_reset = 1;
+    link_counters_cleared();
     cycles(length - 5);
     core_in_reset = 0;
     #(core_period / 4.0);
@@ -404,6 +411,15 @@ module cube_router_tb;
       cube_capacity[k] = 16;
     end
   endtask
+
+  function automatic void link_counters_cleared();
+    for (int k = 0; k < 4; k++) begin
+      corrupted_at_clear[k] = tx_corrupted[k];
+      lost_at_clear[k]      = tx_lost_packets[k];
+      irtry_at_clear[k]     = tx_irtry_good[k];
+      crc_uncounted[k]      = 0;
+    end
+  endfunction
 
   task automatic rx_reset_pulse(int k, int release_position, realtime release_offset);
     rx_rst_n[k] = 1'b0;
@@ -466,6 +482,30 @@ module cube_router_tb;
   // ===========================================================================
   // Checks at the end of a run
   // ===========================================================================
+  // Every packet that the cube corrupts fails CRC once, and every packet it
+  // loses puts the next one out of sequence outside the drop state. Each
+  // replay answers a good IRTRY from the cube.
+  task automatic link_counters_check(int k);
+    bit [31:0] data;
+    longint    corrupted;
+    longint    lost;
+    longint    irtrys;
+    corrupted = tx_corrupted[k] - corrupted_at_clear[k];
+    lost      = tx_lost_packets[k] - lost_at_clear[k];
+    irtrys    = tx_irtry_good[k] - irtry_at_clear[k];
+    csr_read(link_register(k, LINK_CRC_ERRORS), data);
+    if (!crc_uncounted[k] && longint'(data) != corrupted)
+      fail($sformatf("link %0d: CRC_ERRORS reads %0d, the cube corrupted %0d packets", k, data,
+                     corrupted));
+    csr_read(link_register(k, LINK_SEQ_ERRORS), data);
+    if (longint'(data) != lost)
+      fail($sformatf("link %0d: SEQ_ERRORS reads %0d, the cube lost %0d packets", k, data, lost));
+    csr_read(link_register(k, LINK_REPLAYS), data);
+    if (longint'(data) > irtrys)
+      fail($sformatf("link %0d: REPLAYS reads %0d for %0d good IRTRYs from the cube", k, data,
+                     irtrys));
+  endtask
+
   task automatic final_checks();
     bit [31:0] data;
     for (int k = 0; k < 4; k++) begin
@@ -482,6 +522,7 @@ module cube_router_tb;
       if (data[5:0] != 6'(token_pool_live[k]) || data[11:8] != 0)
         fail($sformatf("link %0d: TOKENS reads %h at rest, expected pool %0d and no entry in use",
                        k, data, token_pool_live[k]));
+      link_counters_check(k);
     end
     csr_read(REQUEST_ERRORS, data);
     if (data != 32'(expected_discards))
@@ -1003,6 +1044,7 @@ module cube_router_tb;
     replays_before = tx_replays[2];
     traffic(1, 50, 20, 4'b0100, 4'b0100);
     cycles(200);
+    crc_uncounted[2] = 1;
     csr_write_word(link_register(2, LINK_SLIP0), slips[2][0] ^ 32'h0000_0400);
     cycles(300);
     csr_write_word(link_register(2, LINK_SLIP0), slips[2][0]);
@@ -1209,6 +1251,7 @@ module cube_router_tb;
 
     route_reset();
     requests_reset();
+    link_counters_cleared();
     for (int k = 0; k < 4; k++) begin
       cube_defaults(k);
       token_pool_register[k] = 16;
