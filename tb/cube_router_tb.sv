@@ -1076,6 +1076,30 @@ module cube_router_tb;
       csr_expect(link_register(k, LINK_SLIP0), '1, slips[k][0], $sformatf("SLIP0 of link %0d", k));
       csr_write_word(link_register(k, LINK_CTRL), 32'h0);
     end
+
+    // Training from the pattern finds the same slips wherever the cube's
+    // flits start, so each lane's pulse is seen on both rx_clk edges
+    for (int pass = 0; pass < 4; pass++) begin
+      int restarts [4];
+      note($sformatf("every link retrains with the cube one UI later, pass %0d", pass));
+      for (int k = 0; k < 4; k++) begin
+        restarts[k] = cube_restarts[k];
+        flit_phase_next[k] = (flit_phase[k] + 1) % 4;
+        cube_errors_allowed[k] = 1;
+        cube_restart_allowed[k] = 1;
+        csr_write_word(link_register(k, LINK_CTRL), 32'h1);
+      end
+      wait_links_up(2000);
+      settle(50);
+      for (int k = 0; k < 4; k++) begin
+        if (cube_restarts[k] != restarts[k] + 1)
+          fail($sformatf("RETRAIN did not restart link %0d", k));
+        csr_expect(link_register(k, LINK_SLIP0), '1, slips[k][0],
+                   $sformatf("SLIP0 of link %0d, flits on UI %0d", k, flit_phase[k]));
+        csr_expect(link_register(k, LINK_SLIP1), '1, slips[k][1],
+                   $sformatf("SLIP1 of link %0d, flits on UI %0d", k, flit_phase[k]));
+      end
+    end
     for (int i = 0; i < 16; i++)
       push(i % 2, request_read(i % 2, cube_for_link(i % 4)));
   endtask
