@@ -691,15 +691,27 @@ Run                    Content
                        all together, from a random start and in each cycle of
                        a crossing transfer; an access in the first cycle after
                        each reset; the link restart after a core reset
+``+test=rxresets``     each receive reset alone in traffic, released in
+                       every UI of a flit and in both ``rx_clk`` phases, with
+                       a request to that link in the first cycle after it
 ``+test=registers``    every register's reset value and access, routes,
                        RETRAIN, SLIP_MANUAL and slip writes, TOKEN_POOL,
                        write-one-to-clear, unmapped addresses, a register
-                       reset during an access
+                       reset during an access; every link retrained with the
+                       cube's flits starting on each of the four UIs, with
+                       the trained slips read back each time
 ``+test=ppm``          sustained traffic with each ``rx_clk`` at +100 and
                        -100 ppm against ``core_clk``
+``+test=contention``   both host ports to one link in one cycle, two links
+                       answering one host port, each tag pool empty in turn,
+                       a replay beside new requests
 =====================  =======================================================
 
-Every run prints ``token_return_cycles`` (at most 7). The retry and token
+Every run prints ``token_return_cycles`` (at most 7). At its end every run
+reads CRC_ERRORS, SEQ_ERRORS and REPLAYS of each link. CRC_ERRORS must equal
+the packets that the cube model corrupted since the last core reset and
+SEQ_ERRORS the packets that it lost, and REPLAYS may not exceed the good
+IRTRY packets that the cube sent. The retry and token
 rules are also model-checked before the link-layer RTL, with one model of the
 messages and one of the link-layer pipelines.
 
