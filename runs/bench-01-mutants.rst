@@ -68,7 +68,8 @@ depend on the load of the machine. The partition's check reported::
   pending/all: nothing fails under the pending row cube_link:mutants:all:
   remove the row
 
-The row has been removed from ``signoff/pending``.
+The row has been removed from ``signoff/pending``. Run again at commit
+78b23ed, the check passes (27 of 30 and 18 of 20, 458 s).
 
 4 Survivors
 ===========
