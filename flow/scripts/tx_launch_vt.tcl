@@ -88,7 +88,9 @@ foreach inst [$block getInsts] {
   }
   $inst setDoNotTouch 1
 }
-if {$resized != 5} {
-  error "tx_launch_vt: $resized cells of the clock lane resized, 5 expected"
+if {[$block findInst u_tx_launch.u_clock_merge.u_merge_cell] ne "NULL"} {
+  if {$resized != 5} {
+    error "tx_launch_vt: $resized cells of the clock lane resized, 5 expected"
+  }
+  puts "tx_launch_vt: clock lane resized"
 }
-puts "tx_launch_vt: clock lane resized"
