@@ -79,6 +79,7 @@ export TOP_LEAF_OFFSET        = 220
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
 export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_router_shift.sdc
+export SHIFT_HOLD_MARGIN      = 35
 
 # -----------------------------------------------------------------------------
 # Routing and GDS

@@ -332,8 +332,10 @@ for {set index 0} {$index < 48 && [mean_arrival $cfg_registers] < $core_mean - $
 }
 puts [format "top_cts_repair: %d cfg_clk registers at %.1f ps mean in shift mode after %d delay buffers (core_clk %.1f)" \
   [llength $cfg_registers] [mean_arrival $cfg_registers] $index $core_mean]
+# Routing took up to 19 ps from the shift-mode hold of the host inputs,
+# whose capture flops sit late on the tree, so these get a wider margin.
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 report_worst_slack -min
 
 # The shift bounds on the link outputs name no clock, so they outlive the
