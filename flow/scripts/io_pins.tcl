@@ -108,9 +108,9 @@ if {$is_top} {
   lassign [plan_master_size $::plan_link_master] link_width link_height
   set edge_gap 1.0
 
-  # North: each link above its own partition, at the x of the partition's pins
-  # where the port reaches them unbuffered. The partitions are placed later, so
-  # the pin is found on the master and moved to its planned column.
+  # North: each link above its own partition, at the x of the partition's pins,
+  # with the lane buffers in the band between. The partitions are placed later,
+  # so the pin is found on the master and moved to its planned column.
   for {set k 0} {$k < $::plan_links} {incr k} {
     set column [lindex $columns $k]
     set link_x [dict get $column link_x]

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] plan.tcl]
 set block [ord::get_db_block]
 set columns [plan_columns]
 
-# Partitions abreast on the north edge, retry buffers upright at each
+# Partitions abreast under the lane band, retry buffers upright at each
 # column's west side facing east, tag macros at the east side facing west.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

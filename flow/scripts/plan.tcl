@@ -13,6 +13,7 @@ set ::plan_channel        0.0
 set ::plan_link_margin    1.08
 set ::plan_top_margin     2.16
 set ::plan_macro_halo     2.16
+set ::plan_lane_pairs     4
 set ::plan_retry_master   fakeram_256x128
 set ::plan_tag_master     fakeregfile_128x64
 set ::plan_link_master    cube_link
@@ -21,6 +22,10 @@ set ::plan_link_master    cube_link
 set ::plan_x_grid         0.432
 set ::plan_y_grid         2.16
 set ::plan_row_pair       0.54
+
+# Rows for the lane pins' buffers above the partitions, behind the macro halo.
+# The band is kept a whole number of y grid steps, 4.32 um as set.
+set ::plan_lane_band [expr {$::plan_macro_halo + $::plan_lane_pairs * $::plan_row_pair}]
 
 proc plan_floor {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
@@ -84,7 +89,9 @@ proc plan_read_area {file} {
 # Steps the top's height up until the core meets its utilization, then further
 # until the band under the partitions holds the upright retry buffer. With
 # link_width and link_height given, the partitions are fixed and the core must
-# also be wide enough for them.
+# also be wide enough for them. The lane band is added to the height found,
+# and the width follows it, so the partitions keep the size that the search
+# gives them and the extra width stays free at the east end.
 proc plan_outline {link_area top_area macro_area {link_width 0} {link_height 0}} {
   lassign [plan_master_size $::plan_retry_master] retry_width retry_height
   # One row pair more, for the partition's snap to the rows
@@ -123,11 +130,17 @@ proc plan_outline {link_area top_area macro_area {link_width 0} {link_height 0}}
       set band_at_target $band
     }
     if {$band >= $band_needed} {
+      set height [expr {$height + $::plan_lane_band}]
+      set width  [plan_floor [expr {$::plan_aspect * $height}] $::plan_x_grid]
+      set core_width  [expr {$width - 2 * $::plan_top_margin}]
+      set core_height [expr {$height - 2 * $::plan_top_margin}]
+      set util [expr {$used / ($core_width * $core_height)}]
       return [dict create \
         top_width $width top_height $height \
         core_width $core_width core_height $core_height \
         link_width $part_width link_height $part_height \
         band $band band_needed $band_needed band_at_target $band_at_target \
+        lane_band $::plan_lane_band \
         top_util $util shortfall [expr {$::plan_top_util - $util}]]
     }
   }
@@ -148,8 +161,9 @@ proc plan_print {plan file} {
 # -----------------------------------------------------------------------------
 # Columns
 # -----------------------------------------------------------------------------
-# One column a link, west to east. Returns, for each, the partition origin and
-# the lower-left corners of its retry buffer and tag macro.
+# One column a link, west to east. Returns, for each, the partition origin
+# (under the lane band) and the lower-left corners of its retry buffer and tag
+# macro.
 proc plan_columns {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -168,7 +182,7 @@ proc plan_columns {} {
     set column_lx [expr {$core_lx + $k * ($link_width + $::plan_channel)}]
     set column_ux [expr {$column_lx + $link_width}]
     set link_x [plan_floor $column_lx $::plan_x_grid]
-    set link_y [plan_floor [expr {$core_uy - $link_height}] $::plan_row_pair]
+    set link_y [plan_floor [expr {$core_uy - $::plan_lane_band - $link_height}] $::plan_row_pair]
     set retry_x [plan_ceil [expr {$column_lx + $halo}] $::plan_x_grid]
     set retry_y [plan_ceil [expr {$core_ly + $halo}] $::plan_y_grid]
     set tag_x [plan_floor [expr {$column_ux - $halo - $tag_width}] $::plan_x_grid]
