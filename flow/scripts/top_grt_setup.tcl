@@ -118,14 +118,19 @@ proc driver_of {net} {
   return "NULL"
 }
 
+# A load can be a held macro gate feed, which is released for the move.
 proc move_loads {from to} {
   set held [$to isDoNotTouch]
   $to setDoNotTouch 0
   $from setDoNotTouch 0
   foreach iterm [$from getITerms] {
     if {![$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set inst_held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $to
+      $inst setDoNotTouch $inst_held
     }
   }
   $to setDoNotTouch $held
