@@ -64,7 +64,7 @@ export TOP_RESET_PIN_BUFFER = BUFx2_ASAP7_75t_R
 export POST_RESIZE_TCL      = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SKIP_REPORT_METRICS  = 1
-export HOLD_SLACK_MARGIN    = 15
+export HOLD_SLACK_MARGIN    = 25
 
 # -----------------------------------------------------------------------------
 # Clock tree
