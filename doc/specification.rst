@@ -258,6 +258,13 @@ At the estimates only abutted partitions at an aspect of 2.8 hold the band
 at 52%, with no margin, so the synthesized areas decide between the last two
 rows.
 
+A lane band of 4.32 um is then added between the core's top edge and the
+partitions. It holds the 2.16 um halo above the partitions and four row
+pairs for the lane pin buffers, and keeps the height on its 2.16 um grid.
+The width follows the new height at 3:1, while the partitions keep the size
+that the rule gives them, so the extra width stays free at the east end of
+the core.
+
 The retry buffer cannot lie on its side. Its pins are 24 nm squares on M4
 and its M4 obstruction covers the whole macro. Turned by 90 degrees, its pin
 edge lies along the horizontal M4 tracks, so no M4 wire can enter a pin and
@@ -298,6 +305,12 @@ other partition pins                partition's south edge, facing its column:
 
 The lane order is the PHY's, so the lanes of a link need no crossing at the
 top. The rx capture flops and the tx launch cluster are placed at the pins.
+
+At the top, each lane pin meets its partition pin through one buffer in the
+lane band right under it. The rx lanes of a link and its ``rx_clk`` take one
+SLVT cell in one row, centred under their pins to the nearest site, and the
+tx lanes and ``tx_clk`` likewise, so the windows at the top's pins stay
+matched. Every other switching port has a buffer of its own next to the pin.
 
 2.3 Macros
 ----------
