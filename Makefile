@@ -83,16 +83,19 @@ signoff: signoff-link signoff-top
 # -----------------------------------------------------------------------------
 # The project's own checks
 # -----------------------------------------------------------------------------
-.PHONY: checks check-reset check-scan check-census check-lanes check-lanes-bad
+.PHONY: checks check-reset check-scan check-census check-lanes check-lanes-bad \
+        check-lanes-top check-lanes-top-bad check-flat check-flat-bad
 
 CHECK_DIR    := $(ROOT)/build/checks
-SIGNOFF_LINK := $(ROOT)/build/signoff/cube_link
+SIGNOFF_LINK ?= $(ROOT)/build/signoff/cube_link
+SIGNOFF_TOP  ?= $(ROOT)/build/signoff/cube_router
 CORNER_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                   OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz, \
                   $(LIB_DIR)/asap7sc7p5t_$(kind))) $(MACRO_LIBS)
 ROUTED_LEFS  := $(KIT_LEFS) $(LINK)/cube_link.lef
 
-checks: check-reset check-scan check-census check-lanes check-lanes-bad
+checks: check-reset check-scan check-census check-lanes check-lanes-bad \
+        check-lanes-top check-lanes-top-bad check-flat check-flat-bad
 
 check-reset:
 	python3 $(ROOT)/scripts/reset_xcheck.py --work $(CHECK_DIR)/reset_rtl
@@ -139,3 +142,51 @@ check-lanes-bad:
 	! LANE_CORNER=FF LANE_LIBS="$(call CORNER_LIBS,FF)" LANE_NETLISTS=$(ROOT)/tests/cases/lane_late_tx.v \
 	  LANE_TOP=lane_late_tx LANE_SDC=$(ROOT)/tests/cases/lane_late_tx.sdc \
 	  LANE_REPORT=$(CHECK_DIR)/lanes_bad.rpt sta -no_splash -threads 1 -exit $(ROOT)/scripts/lane_report.tcl
+
+# -----------------------------------------------------------------------------
+# Flat timing of both levels, one corner a session
+# -----------------------------------------------------------------------------
+FLAT_THREADS  ?= 2
+FLAT_NETLISTS := $(SIGNOFF_LINK)/layout/final.v $(SIGNOFF_TOP)/layout/final.v
+FLAT_SPEF      = - $(SIGNOFF_TOP)/parasitics/$(1).spef \
+                 $(foreach link,0 1 2 3,u_link$(link) $(SIGNOFF_LINK)/parasitics/$(1).spef)
+FLAT_SDC      := $(ROOT)/constraints/cube_router_func.sdc $(ROOT)/constraints/cube_router_flat.sdc
+FLAT_CORNERS  := SS FF
+STA_RUN       := sta -no_splash -threads $(FLAT_THREADS) -exit
+
+# Every corner runs before the verdict, so that a miss at SS still leaves the
+# FF report written.
+every_corner = status=0; $(foreach corner,$(FLAT_CORNERS),$(call $(1),$(corner)) || status=1;) exit $$status
+
+lanes_top = LANE_CORNER=$(1) LANE_LIBS="$(call CORNER_LIBS,$(1))" LANE_NETLISTS="$(FLAT_NETLISTS)" \
+  LANE_TOP=cube_router LANE_LINKS="0 1 2 3" LANE_SPEF="$(call FLAT_SPEF,$(1))" LANE_SDC="$(FLAT_SDC)" \
+  LANE_REPORT=$(CHECK_DIR)/lanes_top_$(1).rpt $(STA_RUN) $(ROOT)/scripts/lane_report.tcl
+
+flat_env = FLAT_CORNER=$(1) FLAT_LIBS="$(call CORNER_LIBS,$(1))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
+  FLAT_TOP=cube_router FLAT_SPEF="$(call FLAT_SPEF,$(1))" FLAT_SDC="$(FLAT_SDC)"
+flat = $(flat_env) FLAT_REPORT=$(CHECK_DIR)/flat_$(1).rpt $(STA_RUN) $(ROOT)/scripts/flat_timing.tcl
+
+check-lanes-top:
+	mkdir -p $(CHECK_DIR)
+	$(call every_corner,lanes_top)
+
+check-flat:
+	mkdir -p $(CHECK_DIR)
+	$(call every_corner,flat)
+
+# The top's lane report and flat timing must fail on two links whose second
+# lane leaves late.
+LATE_TOP_NETLISTS := $(ROOT)/tests/cases/lane_late_tx.v $(ROOT)/tests/cases/lane_late_tx_top.v
+LATE_TOP_SDC      := $(ROOT)/tests/cases/lane_late_tx_top.sdc
+
+check-lanes-top-bad:
+	mkdir -p $(CHECK_DIR)
+	! LANE_CORNER=FF LANE_LIBS="$(call CORNER_LIBS,FF)" LANE_NETLISTS="$(LATE_TOP_NETLISTS)" \
+	  LANE_TOP=lane_late_tx_top LANE_LINKS="0 1" LANE_SDC=$(LATE_TOP_SDC) \
+	  LANE_REPORT=$(CHECK_DIR)/lanes_top_bad.rpt $(STA_RUN) $(ROOT)/scripts/lane_report.tcl
+
+check-flat-bad:
+	mkdir -p $(CHECK_DIR)
+	! FLAT_CORNER=FF FLAT_LIBS="$(call CORNER_LIBS,FF)" FLAT_NETLISTS="$(LATE_TOP_NETLISTS)" \
+	  FLAT_TOP=lane_late_tx_top FLAT_SDC=$(LATE_TOP_SDC) \
+	  FLAT_REPORT=$(CHECK_DIR)/flat_bad.rpt $(STA_RUN) $(ROOT)/scripts/flat_timing.tcl

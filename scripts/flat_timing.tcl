@@ -1,0 +1,97 @@
+# =============================================================================
+# flat_timing.tcl : slack of both levels as one netlist
+# =============================================================================
+
+# Run as sta -exit scripts/flat_timing.tcl with the variables of
+# flat_design.tcl. Exits 1 on any negative slack.
+
+set check flat_timing
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set out [open $::env(FLAT_REPORT) w]
+puts $out "Flat timing of $top at $corner, propagated clocks, on-chip variation"
+puts $out "netlists    $::env(FLAT_NETLISTS)"
+puts $out "parasitics  [expr {[llength $spef_pairs] ? $spef_pairs : "none"}]"
+puts $out "constraints $::env(FLAT_SDC)"
+puts $out "partitions  [lmap partition $partitions { get_full_name $partition }]"
+
+# -----------------------------------------------------------------------------
+# Path groups
+# -----------------------------------------------------------------------------
+set misses {}
+set row "%-14s %9s %9s %8s   %9s %9s %8s"
+puts $out ""
+puts $out "Worst slack (ps), timed and failing endpoints of every path group"
+puts $out [format $row group setup endpoints failing hold endpoints failing]
+foreach group [sta::path_group_names] {
+  if {$group eq "unconstrained"} {
+    continue
+  }
+  set figures [list $group]
+  foreach {side kind} {max setup min hold} {
+    set ends [find_timing_paths -path_group [list $group] -path_delay $side \
+                -group_path_count 10000000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      lappend figures - 0 0
+      continue
+    }
+    set slacks  [lmap end $ends { ps [$end slack] }]
+    set worst   [tcl::mathfunc::min {*}$slacks]
+    set failing [llength [lmap slack $slacks { if {$slack < 0} { set slack } else continue }]]
+    if {$failing} {
+      lappend misses [format "%s %s %.1f ps on %d endpoints" $group $kind $worst $failing]
+    }
+    lappend figures [format %.1f $worst] [llength $slacks] $failing
+  }
+  puts $out [format $row {*}$figures]
+}
+
+# -----------------------------------------------------------------------------
+# Paths across the partition boundaries
+# -----------------------------------------------------------------------------
+proc group_of {end} {
+  if {[$end is_path_delay]} {
+    return "path delay"
+  }
+  if {[$end check_role] in {recovery removal}} {
+    return asynchronous
+  }
+  get_name [$end target_clk]
+}
+
+if {[llength $partitions]} {
+  set boundary [get_pins -of_objects $partitions]
+  foreach {side kind} {max setup min hold} {
+    set ends [find_timing_paths -through $boundary -path_delay $side \
+                -group_path_count 3 -endpoint_path_count 1]
+    puts $out ""
+    puts $out "Worst $kind paths through a partition pin, three per group (ps)"
+    puts $out [format "%-12s %9s  %-56s %s" group slack startpoint endpoint]
+    set worst ""
+    foreach end $ends {
+      puts $out [format "%-12s %9.1f  %-56s %s" [group_of $end] [ps [$end slack]] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      if {$worst eq "" || [$end slack] < [$worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst ne ""} {
+      sta::redirect_string_begin
+      sta::report_path_end $worst
+      puts $out ""
+      puts $out [string trimright [sta::redirect_string_end]]
+    }
+  }
+}
+close $out
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+if {[llength $misses]} {
+  foreach miss $misses {
+    puts "flat_timing: $miss"
+  }
+  fail "[llength $misses] path group checks miss at $corner, see $::env(FLAT_REPORT)"
+}
+puts "flat_timing: PASS every path group at $corner, see $::env(FLAT_REPORT)"
