@@ -84,7 +84,7 @@ signoff: signoff-link signoff-top
 # The project's own checks
 # -----------------------------------------------------------------------------
 .PHONY: checks check-reset check-scan check-census check-lanes check-lanes-bad \
-        check-lanes-top check-lanes-top-bad check-flat check-flat-bad
+        check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad
 
 CHECK_DIR    := $(ROOT)/build/checks
 SIGNOFF_LINK ?= $(ROOT)/build/signoff/cube_link
@@ -95,7 +95,7 @@ CORNER_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_$(1)_nldm_2111
 ROUTED_LEFS  := $(KIT_LEFS) $(LINK)/cube_link.lef
 
 checks: check-reset check-scan check-census check-lanes check-lanes-bad \
-        check-lanes-top check-lanes-top-bad check-flat check-flat-bad
+        check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad
 
 check-reset:
 	python3 $(ROOT)/scripts/reset_xcheck.py --work $(CHECK_DIR)/reset_rtl
@@ -165,6 +165,7 @@ lanes_top = LANE_CORNER=$(1) LANE_LIBS="$(call CORNER_LIBS,$(1))" LANE_NETLISTS=
 flat_env = FLAT_CORNER=$(1) FLAT_LIBS="$(call CORNER_LIBS,$(1))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
   FLAT_TOP=cube_router FLAT_SPEF="$(call FLAT_SPEF,$(1))" FLAT_SDC="$(FLAT_SDC)"
 flat = $(flat_env) FLAT_REPORT=$(CHECK_DIR)/flat_$(1).rpt $(STA_RUN) $(ROOT)/scripts/flat_timing.tcl
+clocks = $(flat_env) FLAT_REPORT=$(CHECK_DIR)/clocks_$(1).rpt $(STA_RUN) $(ROOT)/scripts/clock_tree.tcl
 
 check-lanes-top:
 	mkdir -p $(CHECK_DIR)
@@ -173,6 +174,10 @@ check-lanes-top:
 check-flat:
 	mkdir -p $(CHECK_DIR)
 	$(call every_corner,flat)
+
+check-clocks:
+	mkdir -p $(CHECK_DIR)
+	$(call every_corner,clocks)
 
 # The top's lane report and flat timing must fail on two links whose second
 # lane leaves late.
@@ -190,3 +195,10 @@ check-flat-bad:
 	! FLAT_CORNER=FF FLAT_LIBS="$(call CORNER_LIBS,FF)" FLAT_NETLISTS="$(LATE_TOP_NETLISTS)" \
 	  FLAT_TOP=lane_late_tx_top FLAT_SDC=$(LATE_TOP_SDC) \
 	  FLAT_REPORT=$(CHECK_DIR)/flat_bad.rpt $(STA_RUN) $(ROOT)/scripts/flat_timing.tcl
+
+# The clock report must fail on a partition flop behind a long branch.
+check-clocks-bad:
+	mkdir -p $(CHECK_DIR)
+	! FLAT_CORNER=SS FLAT_LIBS="$(call CORNER_LIBS,SS)" FLAT_NETLISTS=$(ROOT)/tests/cases/clock_late_leaf.v \
+	  FLAT_TOP=clock_late_leaf FLAT_SDC=$(ROOT)/tests/cases/clock_late_leaf.sdc \
+	  FLAT_REPORT=$(CHECK_DIR)/clocks_bad.rpt $(STA_RUN) $(ROOT)/scripts/clock_tree.tcl

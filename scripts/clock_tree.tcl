@@ -1,0 +1,165 @@
+# =============================================================================
+# clock_tree.tcl : core_clk and rx_clk insertion and skew, flat
+# =============================================================================
+
+# Run as sta -exit scripts/clock_tree.tcl with the variables of
+# flat_design.tcl. Exits 1 when a tree misses its limits.
+
+set check clock_tree
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# Insertion and skew limits (ps)
+set limits {
+  core_clk  {595 100}
+  rx_clk*   {350  80}
+}
+
+# -----------------------------------------------------------------------------
+# Sinks
+# -----------------------------------------------------------------------------
+# Each sink is the clock pin of a flop or a memory macro, taken on the edge
+# that it acts on.
+proc active_edge {pin} {
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  set found ""
+  while {$found eq "" && [$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "setup"} {
+      set found [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  return $found
+}
+
+# Early and late arrival of the clock's own propagated edge at the pin,
+# less the time of the source edge that made it, in ps
+proc insertion {pin clock} {
+  set edge [active_edge $pin]
+  if {$edge eq ""} {
+    return ""
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ \\S+ \\S+ [get_name $clock] (\[v^\]) \\(clock prop\\)" [$path tag] -> mark]} {
+        set source [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]
+        dict lappend found $side [ps [expr {[$path arrival] - $source}]]
+      }
+    }
+    $paths finish
+  }
+  if {![dict exists $found min] || ![dict exists $found max]} {
+    return ""
+  }
+  list [tcl::mathfunc::min {*}[dict get $found min]] [tcl::mathfunc::max {*}[dict get $found max]]
+}
+
+# The timer counts a memory's read clock among the registers but not its
+# write clock, so both are added and the doubles dropped.
+proc sinks {clock} {
+  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical * -filter is_memory]] {
+    if {[get_property $pin direction] eq "input" && [insertion $pin $clock] ne ""} {
+      lappend pins $pin
+    }
+  }
+  lsort -unique $pins
+}
+
+# Sinks of the top are named "top", those inside a partition by its instance.
+proc region {pin} {
+  set cell [$pin instance]
+  if {[get_property $cell is_memory]} {
+    return macros
+  }
+  set parent [lindex [split [get_full_name $cell] /] 0]
+  expr {[llength [get_cells -quiet $parent -filter is_hierarchical]] ? $parent : "top"}
+}
+
+# -----------------------------------------------------------------------------
+# Measurement
+# -----------------------------------------------------------------------------
+# The path iterators read arrivals as they stand, so a search brings them up
+# to date first.
+find_timing_paths -path_delay max -group_path_count 1
+
+set out [open $::env(FLAT_REPORT) w]
+puts $out "Clock trees of $top at $corner"
+puts $out "Insertion runs from the clock's port to each sink's clock pin on the"
+puts $out "propagated tree, with the parasitics read, on the edge the sink acts on."
+puts $out "Each figure is midway between the early and late arrival, which with the"
+puts $out "symmetric derates is the tree's own delay. The derated spread is the late"
+puts $out "arrival of the latest sink less the early arrival of the earliest."
+puts $out "parasitics  [expr {[llength $spef_pairs] ? $spef_pairs : "none"}]"
+
+proc figures {entries} {
+  set sorted [lsort -real -index 1 $entries]
+  lassign [lindex $sorted 0]   first_pin first
+  lassign [lindex $sorted end] last_pin  last
+  set early [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 2 }]]
+  set late  [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 3 }]]
+  list [llength $entries] $first $last [expr {$last - $first}] [expr {$late - $early}] $first_pin $last_pin
+}
+
+set misses {}
+set row "%-9s %-8s %6s %9s %9s %7s %8s  %s"
+foreach clock [all_clocks] {
+  set name  [get_name $clock]
+  set limit [lindex [dict filter $limits script {pattern values} { string match $pattern $name }] 1]
+  if {$limit eq ""} {
+    continue
+  }
+  lassign $limit insertion_limit skew_limit
+
+  set regions {}
+  foreach pin [sinks $clock] {
+    set times [insertion $pin $clock]
+    if {$times eq ""} {
+      lappend misses "$name has no arrival at [get_full_name $pin]"
+      continue
+    }
+    lassign $times early late
+    dict lappend regions [region $pin] [list [get_full_name $pin] [expr {($early + $late) / 2}] $early $late]
+  }
+  if {![dict size $regions]} {
+    lappend misses "$name reaches no sink"
+    continue
+  }
+
+  puts $out ""
+  puts $out [format $row clock sinks count earliest latest skew derated "latest sink"]
+  foreach region [lsort -dictionary [dict keys $regions]] {
+    lassign [figures [dict get $regions $region]] count first last skew derated first_pin last_pin
+    puts $out [format $row $name $region $count [format %.1f $first] [format %.1f $last] \
+      [format %.1f $skew] [format %.1f $derated] $last_pin]
+  }
+  lassign [figures [concat {*}[dict values $regions]]] count first last skew derated first_pin last_pin
+  puts $out [format $row $name all $count [format %.1f $first] [format %.1f $last] \
+    [format %.1f $skew] [format %.1f $derated] $last_pin]
+  puts $out [format "%s earliest sink %s" $name $first_pin]
+  puts $out [format "%s insertion %.1f ps against %d, skew %.1f ps against %d" \
+    $name $last $insertion_limit $skew $skew_limit]
+
+  if {$last > $insertion_limit} {
+    lappend misses [format "%s insertion %.1f ps over %d ps at %s" $name $last $insertion_limit $last_pin]
+  }
+  if {$skew > $skew_limit} {
+    lappend misses [format "%s skew %.1f ps over %d ps" $name $skew $skew_limit]
+  }
+}
+close $out
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+if {[llength $misses]} {
+  foreach miss [lrange $misses 0 9] {
+    puts "clock_tree: $miss"
+  }
+  fail "[llength $misses] clock tree checks miss at $corner, see $::env(FLAT_REPORT)"
+}
+puts "clock_tree: PASS every tree at $corner, see $::env(FLAT_REPORT)"
