@@ -19,6 +19,7 @@ puts $out "partitions  [lmap partition $partitions { get_full_name $partition }]
 # Path groups
 # -----------------------------------------------------------------------------
 set misses {}
+set worst_paths {}
 set row "%-14s %9s %9s %8s   %9s %9s %8s"
 puts $out ""
 puts $out "Worst slack (ps), timed and failing endpoints of every path group"
@@ -37,6 +38,9 @@ foreach group [sta::path_group_names] {
     }
     set slacks  [lmap end $ends { ps [$end slack] }]
     set worst   [tcl::mathfunc::min {*}$slacks]
+    set end     [lindex $ends [lsearch -exact -real $slacks $worst]]
+    lappend worst_paths [format "%-14s %-5s %9.1f  %s to %s" $group $kind $worst \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     set failing [llength [lmap slack $slacks { if {$slack < 0} { set slack } else continue }]]
     if {$failing} {
       lappend misses [format "%s %s %.1f ps on %d endpoints" $group $kind $worst $failing]
@@ -45,6 +49,9 @@ foreach group [sta::path_group_names] {
   }
   puts $out [format $row {*}$figures]
 }
+puts $out ""
+puts $out "Worst path of every path group (ps)"
+puts $out [join $worst_paths \n]
 
 # -----------------------------------------------------------------------------
 # Paths across the partition boundaries
