@@ -33,7 +33,9 @@ proc active_edge {pin} {
 }
 
 # Early and late arrival of the clock's own propagated edge at the pin,
-# less the time of the source edge that made it, in ps
+# less the time of the source edge that made it, in ps. The timer's tag
+# names both (core_clk ^ (clock prop)), and the source paths of a generated
+# clock, tagged genclk, are left out.
 proc insertion {pin clock} {
   set edge [active_edge $pin]
   if {$edge eq ""} {
@@ -80,67 +82,81 @@ proc region {pin} {
   expr {[llength [get_cells -quiet $parent -filter is_hierarchical]] ? $parent : "top"}
 }
 
+# Sinks of one clock as {region pin early late}, arrivals read as they stand
+proc measure {clock} {
+  set found {}
+  foreach pin [sinks $clock] {
+    set times [insertion $pin $clock]
+    if {$times eq ""} {
+      lappend ::misses "[get_name $clock] has no arrival at [get_full_name $pin]"
+      continue
+    }
+    lappend found [list [region $pin] [get_full_name $pin] {*}$times]
+  }
+  return $found
+}
+
+proc in_region {entries region} {
+  expr {$region eq "all" ? $entries : [lsearch -all -inline -exact -index 0 $entries $region]}
+}
+
 # -----------------------------------------------------------------------------
 # Measurement
 # -----------------------------------------------------------------------------
-# The path iterators read arrivals as they stand, so a search brings them up
-# to date first.
+set misses {}
+set clocks {}
+foreach clock [all_clocks] {
+  set limit [lindex [dict filter $limits script {pattern values} { string match $pattern [get_name $clock] }] 1]
+  if {$limit ne ""} {
+    dict set clocks [get_name $clock] $limit
+  }
+}
+
+# The derated spread, late arrival of the latest sink less early arrival of
+# the earliest, is taken with the constraints' derates. The path iterators
+# read arrivals as they stand, so a search brings them up to date first.
+find_timing_paths -path_delay max -group_path_count 1
+set derated {}
+foreach name [dict keys $clocks] {
+  dict set derated $name [measure [get_clocks $name]]
+}
+
+# Insertion and skew are judged on the tree's own delays, without derates.
+unset_timing_derate
 find_timing_paths -path_delay max -group_path_count 1
 
 set out [open $::env(FLAT_REPORT) w]
 puts $out "Clock trees of $top at $corner"
 puts $out "Insertion runs from the clock's port to each sink's clock pin on the"
-puts $out "propagated tree, with the parasitics read, on the edge the sink acts on."
-puts $out "Each figure is midway between the early and late arrival, which with the"
-puts $out "symmetric derates is the tree's own delay. The derated spread is the late"
-puts $out "arrival of the latest sink less the early arrival of the earliest."
+puts $out "propagated tree, with the parasitics read, on the edge the sink acts on,"
+puts $out "as the late arrival without derates. The derated spread is the late"
+puts $out "arrival of the latest sink less the early arrival of the earliest, with"
+puts $out "the constraints' derates."
 puts $out "parasitics  [expr {[llength $spef_pairs] ? $spef_pairs : "none"}]"
 
-proc figures {entries} {
-  set sorted [lsort -real -index 1 $entries]
-  lassign [lindex $sorted 0]   first_pin first
-  lassign [lindex $sorted end] last_pin  last
-  set early [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 2 }]]
-  set late  [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 3 }]]
-  list [llength $entries] $first $last [expr {$last - $first}] [expr {$late - $early}] $first_pin $last_pin
-}
-
-set misses {}
 set row "%-9s %-8s %6s %9s %9s %7s %8s  %s"
-foreach clock [all_clocks] {
-  set name  [get_name $clock]
-  set limit [lindex [dict filter $limits script {pattern values} { string match $pattern $name }] 1]
-  if {$limit eq ""} {
-    continue
-  }
+dict for {name limit} $clocks {
   lassign $limit insertion_limit skew_limit
-
-  set regions {}
-  foreach pin [sinks $clock] {
-    set times [insertion $pin $clock]
-    if {$times eq ""} {
-      lappend misses "$name has no arrival at [get_full_name $pin]"
-      continue
-    }
-    lassign $times early late
-    dict lappend regions [region $pin] [list [get_full_name $pin] [expr {($early + $late) / 2}] $early $late]
-  }
-  if {![dict size $regions]} {
+  set sinks [measure [get_clocks $name]]
+  if {![llength $sinks]} {
     lappend misses "$name reaches no sink"
     continue
   }
 
   puts $out ""
   puts $out [format $row clock sinks count earliest latest skew derated "latest sink"]
-  foreach region [lsort -dictionary [dict keys $regions]] {
-    lassign [figures [dict get $regions $region]] count first last skew derated first_pin last_pin
-    puts $out [format $row $name $region $count [format %.1f $first] [format %.1f $last] \
-      [format %.1f $skew] [format %.1f $derated] $last_pin]
+  foreach region [concat [lsort -dictionary -unique [lmap sink $sinks { lindex $sink 0 }]] all] {
+    set sorted [lsort -real -index 3 [in_region $sinks $region]]
+    lassign [lindex $sorted 0]   -> first_pin -> first
+    lassign [lindex $sorted end] -> last_pin  -> last
+    set spread [in_region [dict get $derated $name] $region]
+    set spread [expr {[tcl::mathfunc::max {*}[lmap sink $spread { lindex $sink 3 }]]
+                    - [tcl::mathfunc::min {*}[lmap sink $spread { lindex $sink 2 }]]}]
+    puts $out [format $row $name $region [llength $sorted] [format %.1f $first] [format %.1f $last] \
+      [format %.1f [expr {$last - $first}]] [format %.1f $spread] $last_pin]
   }
-  lassign [figures [concat {*}[dict values $regions]]] count first last skew derated first_pin last_pin
-  puts $out [format $row $name all $count [format %.1f $first] [format %.1f $last] \
-    [format %.1f $skew] [format %.1f $derated] $last_pin]
-  puts $out [format "%s earliest sink %s" $name $first_pin]
+  set skew [expr {$last - $first}]
+  puts $out "$name earliest sink $first_pin"
   puts $out [format "%s insertion %.1f ps against %d, skew %.1f ps against %d" \
     $name $last $insertion_limit $skew $skew_limit]
 
