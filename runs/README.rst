@@ -34,6 +34,7 @@ cube_router-05-trunk     top         global rt.   -739 (7)   -23,677    -82.6   
 cube_router-06-route     top         detail rt.   -117 (7)   --         -82.6      0         946  --       --
 cube_router-07-tag-pins  top         routed, GDS  -89.2 (8)  --         -83.9 (8)  0         0    --       --
 cube_link-06-rebuild     cube_link   routed, GDS  -22.8 (5)  -501       -15.7 (5)  0         0    26,071   --
+flat-01-timing           both        flat timing  -22.8 (9)  --         -15.7 (9)  --        --   144,109  --
 =======================  ==========  ===========  =========  =========  =========  ========  ===  =======  =========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -45,3 +46,5 @@ the tx window fails; core register paths +50 ps routed, rx window met in
 every lane at SS and FF. (6) Register and port-budget paths only; the scan
 chain ends in functional mode and the link lanes are left out (see the
 record). Cells at the top are its own, without the partitions and taps.
+(9) Both levels linked as one netlist. Only the tx window fails, and the
+core register paths have +23.1 ps.
