@@ -72,8 +72,10 @@ if {[llength $spef_pairs]} {
     if {$name eq "" || [string match Found* $name]} {
       continue
     }
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+    if {$net ne "" && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                       || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
       lappend bare $name
     }
   }
