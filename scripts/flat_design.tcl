@@ -59,9 +59,9 @@ foreach {path file} $spef_pairs {
   }
 }
 
-# A SPEF read on the wrong path annotates nothing and only warns, so every
-# driver left without parasitics must be a floating output (unused carries,
-# tie cells and macro read bits).
+# A partition whose SPEF is left out times on bare pins without an error, so
+# every driver left without parasitics must be a floating output (unused
+# carries, tie cells and macro read bits).
 if {[llength $spef_pairs]} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
