@@ -13,7 +13,7 @@ once and the partition's once for each of ``u_link0`` to ``u_link3`` with
 ``read_spef -path``. Each corner ran in a session of its own, with
 propagated clocks, on-chip variation, the 5% derates and the 28/10 ps
 uncertainty of ``constraints/cube_router_func.sdc``. The scripts are those
-of commit 08d6780, run by the targets below.
+of commit 63c8317, run by the targets below.
 
 =======================  =============================  ============================
 Target                   Script                         Reports
@@ -162,19 +162,24 @@ Target                     Input                        Failure
 ``check-clocks-bad``       ``clock_late_leaf``          core_clk skew 275.7 ps
 =========================  ===========================  ==================================
 
+``check-flat`` with the SPEF of ``u_link3`` left out of ``FLAT_SPEF``
+stopped before the constraints, at ``u_link3/_20184_/Y``, the first loaded
+net without parasitics. A missing netlist ends the session with an error.
+
 7 Run time
 ==========
 
-The run times on two threads, both corners, are listed below. They varied
-by up to two minutes with the load of the machine.
+The run times on two threads, both corners, are listed below. Earlier runs
+of the same targets took up to 8 min 23 s, 12 min 10 s and 6 min 39 s on a
+busier machine.
 
 =========================  ============
 Target                     Time
 =========================  ============
-``check-flat``             6 min 28 s
-``check-lanes-top``        12 min 10 s
-``check-clocks``           6 min 39 s
-each ``-bad`` target       7 to 13 s
+``check-flat``             6 min 32 s
+``check-lanes-top``        9 min 52 s
+``check-clocks``           5 min 42 s
+each ``-bad`` target       6 to 13 s
 =========================  ============
 
 8 Not checked
