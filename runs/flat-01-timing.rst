@@ -44,8 +44,9 @@ synchronizers -211.7 ps removal::
 
 ``constraints/cube_router_flat.sdc`` restates the partition's own bound on
 these paths for each link (one rx_clk period, no hold check), and flat
-timing reads it after the functional constraints. The same path now has
-+262.2 ps in the path delay group at SS. OpenSTA still warns that core_clk
+timing reads it after the functional constraints. The worst of these
+paths, the same one in ``u_link1``, now has +262.2 ps in the path delay
+group at SS. OpenSTA still warns that core_clk
 and each rx_clk have no common period, which is expected of asynchronous
 clocks.
 
