@@ -35,6 +35,8 @@ cube_router-06-route     top         detail rt.   -117 (7)   --         -82.6   
 cube_router-07-tag-pins  top         routed, GDS  -89.2 (8)  --         -83.9 (8)  0         0    --       --
 cube_link-06-rebuild     cube_link   routed, GDS  -22.8 (5)  -501       -15.7 (5)  0         0    26,071   --
 cube_router-08           top         routed, GDS  -81.5 (9)  --         +8.4 (9)   --        0    --       --
+flat-01-timing           both        flat timing  -22.8 (10) --         -15.7 (10) --        --   144,109  --
+cube_link-07-launch      cube_link   routed, GDS  -12.5 (5)  -263       -12.1 (5)  0         0    --       --
 =======================  ==========  ===========  =========  =========  =========  ========  ===  =======  =========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -46,5 +48,11 @@ the tx window fails; core register paths +50 ps routed, rx window met in
 every lane at SS and FF. (6) Register and port-budget paths only; the scan
 chain ends in functional mode and the link lanes are left out (see the
 record). Cells at the top are its own, without the partitions and taps.
+(7) Every path, the tx window through the partition's view included.
+(8) The tx window at the top's pins through the partition's view; every
+other path met.
 (9) Sign-off's figures: the tx window at the top's pins for WNS, and the
 worst hold of the other endpoints, both at commit 61fda18.
+(10) Both levels linked as one netlist, on the sign-off outputs of
+cube_router-07 and cube_link-06. Only the tx window fails, and the core
+register paths have +23.1 ps.
