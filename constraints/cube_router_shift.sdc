@@ -58,15 +58,18 @@ source /opt/signoff/sdc.tcl
 # Ports (scan_clk)
 # =============================================================================
 # The tester drives and samples every port on scan_clk, with 30% of the
-# period on each side of the block.
+# period on each side of the block. It applies each input at least 1 ns
+# after the edge, so the pins' first flops need no hold delay against the
+# top's whole clock insertion.
 set tester_delay [expr {0.3 * $scan_period}]
+set tester_hold  1000
 set scan [at_mean_arrival scan_clk]
 
 set scan_inputs [get_ports {scan_in[*] rx_data*
                             host*_req_valid host*_req_flit[*] host*_rsp_ready
                             csr_req csr_write csr_addr[*] csr_wdata[*]}]
 set_input_delay {*}$scan -max $tester_delay $scan_inputs
-set_input_delay {*}$scan -min 0             $scan_inputs
+set_input_delay {*}$scan -min $tester_hold  $scan_inputs
 
 set_output_delay {*}$scan -max $tester_delay [all_outputs]
 set_output_delay {*}$scan -min 0             [all_outputs]

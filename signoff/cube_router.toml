@@ -32,11 +32,12 @@ modes     = ["func"]
 input_ns  = [0.0, 0.05]
 output_ns = [0.0, 0.05]
 
-# The tester drives and samples every port on scan_clk
+# The tester drives every input between 1 and 3 ns after each scan_clk edge
+# and samples every output within 3 ns before the next
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
+input_ns  = [1.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # =============================================================================
