@@ -119,7 +119,7 @@ check-scan: $(CHECK_DIR)/cube_link_scan.v $(CHECK_DIR)/cube_router_scan.v
 	  --top-chains $(TOP)/scan_chains.txt --work $(CHECK_DIR)/scan_top
 
 check-census:
-	CENSUS_LEFS="$(ROUTED_LEFS)" CENSUS_LINK_DEF=$(LINK)/final.def CENSUS_TOP_DEF=$(TOP)/placed.def \
+	CENSUS_LEFS="$(ROUTED_LEFS)" CENSUS_LINK_DEF=$(LINK)/final.def CENSUS_TOP_DEF=$(TOP)/final.def \
 	  $(OPENROAD_RUN) $(ROOT)/scripts/census.tcl
 
 # Per-lane windows of the signed-off partition, one corner a session
