@@ -147,9 +147,9 @@ The shift constraints assume that the tester applies every input between
 1 and 3 ns after each ``scan_clk`` edge at the pins and samples every output
 within 3 ns before the next edge. A tester that changes inputs sooner must
 be checked against the top's ``scan_clk`` insertion, which the inputs' first
-flops are not padded for. The tx launch flops (128 in each partition) are
-not on any chain, because a scan flop's uneven output edges would cost the
-transmit window. Their state is observed through the tx lanes.
+flops are not padded for. The 132 tx launch flops of each partition are on
+no chain, because a scan flop's uneven output edges would cost the
+transmit window, so the chains do not test them.
 
 8 Hand-off views
 ================
