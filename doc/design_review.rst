@@ -72,12 +72,14 @@ R8    With both Gray pointers at  serious   Each side's reset is        fixed; p
       phantom entries.                      minimum lengths cover the
                                             pointer synchronizers
                                             (section 1.5).
-R9    At SS the RVT launch stage  serious   SLVT launch cells on one    open; the per-lane
-      needs about 60 ps of a                leaf buffer, the window     report misses by 23
-      window, and at the top the            signed in flat timing,      ps at SS (run
-      partition's lumped arcs               views written without       cube_link-05)
-      add about 0.2 ``P``.                  ``set_driving_cell``
-                                            (section 5.2).
+R9    At SS the RVT launch stage  serious   SLVT launch cells on one    open; flat, the
+      needs about 60 ps of a                leaf buffer, the window     per-lane report
+      window, and at the top the            signed in flat timing,      misses by 18.7 ps at
+      partition's lumped arcs               views written without       SS and 7.6 at FF,
+      add about 0.2 ``P``.                  ``set_driving_cell``        and the lumped arcs
+                                            (section 5.2).              cost the top's own
+                                                                        run about 60 ps (run
+                                                                        cube_router-09)
 R10   The 52% outline at 3:1 is   serious   Channels may shrink to      fixed; the floorplan
       397 x 132 um and leaves an            abutment and the aspect to  check passes (run
       80 um band, short of the              2.8. The outline is         cube_router-03: band
@@ -93,17 +95,22 @@ R11   A tag macro's Liberty       minor     Macro clocks are gated by   fixed; p
                                             (section 4).
 R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed for the merge;
       one input depends on the              arcs have fixed             the window is still
-      state of the other, and               conditions, and the window  open by 23 ps at SS
-      ``tx_clk`` alternates                 of each edge is derived     (run cube_link-05)
+      state of the other, and               conditions, and the window  open by 12.5 ps at SS
+      ``tx_clk`` alternates                 of each edge is derived     (run cube_link-07)
       between those states, so              from Liberty (section
       data minus clock misses               5.2).
       the window once OCV is
       added, even flat.
 ====  ==========================  ========  ==========================  ======================
 
-The derivation of R12's fix shows that the falling edge at SS leaves only
-about 2 ps for lane mismatch in SLVT, against about 6 ps first estimated.
-This is carried as the main layout risk of the transmit cluster.
+The derivation of R12's fix showed that the falling edge at SS leaves only
+about 2 ps for lane mismatch in SLVT. With the port buffer that sign-off
+needs at every port, ideal lanes timed alone miss by about 4 ps at SS, so the
+window at SS is carried as a risk of the specification's budget (section
+5.2 of the specification). The top's own run times each partition as one
+Liberty cell, whose tx arcs take OCV on the whole partition clock path with
+no reconvergence credit, so its tx rows are listed as a limit of that
+method, and flat timing judges the window.
 
 2 Second review
 ===============
