@@ -3,6 +3,8 @@
 # =============================================================================
 
 ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 include $(ROOT)/tools/tools.mk
 
 BUILD       := $(ROOT)/build/flow
