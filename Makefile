@@ -49,6 +49,10 @@ floorplan-check:
 	CHECK_LEFS="$(KIT_LEFS)" CHECK_DEF=$(LINK)/placed.def CHECK_LEVEL=cube_link \
 	  CHECK_CONFIG=$(ROOT)/flow/cube_link/config.mk $(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl
 
+floorplan-check-top:
+	CHECK_LEFS="$(ROUTED_LEFS)" CHECK_DEF=$(TOP)/placed.def CHECK_LEVEL=cube_router \
+	  CHECK_CONFIG=$(ROOT)/flow/cube_router/config.mk $(OPENROAD_RUN) $(ROOT)/scripts/check_floorplan.tcl
+
 # The check must fail on a DEF with a pin on the wrong edge.
 floorplan-check-bad:
 	! CHECK_LEFS="$(KIT_LEFS)" CHECK_DEF=$(ROOT)/tests/cases/pin_wrong_edge.def CHECK_LEVEL=cube_link \
@@ -94,7 +98,7 @@ CORNER_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_$(1)_nldm_2111
                   $(LIB_DIR)/asap7sc7p5t_$(kind))) $(MACRO_LIBS)
 ROUTED_LEFS  := $(KIT_LEFS) $(LINK)/cube_link.lef
 
-checks: check-reset check-scan check-census check-lanes check-lanes-bad \
+checks: floorplan-check-top check-reset check-scan check-census check-lanes check-lanes-bad \
         check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad
 
 check-reset:

@@ -38,6 +38,8 @@ set util_above    8.0
 set top_layer     [expr {$is_top ? "M7" : "M5"}]
 set halo          2.0
 set max_channel   12.0
+set core_margin   2.16
+set lane_band     4.32
 set chains        [expr {$is_top ? {16 17 18 19} : {0 1 2 3}}]
 
 set die  [$block getDieArea]
@@ -160,7 +162,9 @@ if {$is_top} {
     if {$master eq "cube_link"} {
       set box [$inst getBBox]
       lappend links [list [$box xMin] [$box xMax] [$box yMax]]
-      if {$die_uy - [um [$box yMax]] > 2 * $halo + 1.0} {
+      # The band of lane buffers lies between the core's top edge and the
+      # partitions.
+      if {$die_uy - [um [$box yMax]] > $core_margin + $lane_band + 0.5} {
         miss macros "[$inst getName] is not on the north edge"
       }
     }
