@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : die and core from the synthesized areas
+# floorplan.tcl : frozen die and core, with the area plan
 # =============================================================================
 
 source [file join [file dirname [info script]] plan.tcl]
@@ -25,8 +25,7 @@ if {!$is_top} {
   dict set plan link_cell_area $link_area
   dict set plan top_cell_area  $top_area
 
-  set width  [dict get $plan link_width]
-  set height [dict get $plan link_height]
+  lassign $::plan_frozen_link width height
   set margin $::plan_link_margin
   set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
   dict set plan link_util [expr {$link_area / $core_area}]
@@ -44,10 +43,14 @@ if {$is_top} {
   dict set plan link_cell_area $link_area
   dict set plan top_cell_area  $top_area
 
-  set width  [dict get $plan top_width]
-  set height [dict get $plan top_height]
+  lassign $::plan_frozen_top width height
   set margin $::plan_top_margin
+  set used [expr {$top_area + $macro_area + $::plan_links * $link_width * $link_height}]
+  dict set plan frozen_top_util [expr {$used / (($width - 2 * $margin) * ($height - 2 * $margin))}]
 }
+
+dict set plan frozen_width  $width
+dict set plan frozen_height $height
 
 plan_print $plan $::env(REPORTS_DIR)/floorplan_plan.txt
 

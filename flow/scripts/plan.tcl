@@ -18,6 +18,11 @@ set ::plan_retry_master   fakeram_256x128
 set ::plan_tag_master     fakeregfile_128x64
 set ::plan_link_master    cube_link
 
+# Outlines frozen at RTL freeze (runs cube_link-07 and cube_router-09). The
+# search below still runs and is reported, but no longer sets the die.
+set ::plan_frozen_link    {118.800 58.320}
+set ::plan_frozen_top     {493.776 164.720}
+
 # Grids: x on sites and M5 tracks, y on row pairs and M4 tracks.
 set ::plan_x_grid         0.432
 set ::plan_y_grid         2.16
