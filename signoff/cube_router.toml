@@ -41,6 +41,17 @@ input_ns  = [1.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # =============================================================================
+# Power
+# =============================================================================
+# The workload keeps the macro clocks gated most of the time, so each macro
+# also carries its full-rate basis, added to the workload's own power. The
+# sum is at least the larger of the two, and at least the Liberty figure of
+# either macro clocked every cycle.
+[power]
+macro_mw.fakeram_256x128    = 3.0
+macro_mw.fakeregfile_128x64 = 2.0
+
+# =============================================================================
 # Macros
 # =============================================================================
 [[macro]]
