@@ -9,6 +9,7 @@ include $(ROOT)/tools/tools.mk
 
 BUILD       := $(ROOT)/build/flow
 THREADS     ?= 8
+ECO_SIGNOFF_CORES ?= 4
 ORFS        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -43,8 +44,9 @@ TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_
 TOP_ROUTE_SCRIPTS := $(ROOT)/flow/scripts/top_grt_setup.tcl $(ROOT)/tools/pnr/top_grt.tcl
 TOP_DRT_SCRIPTS := $(ROOT)/flow/scripts/top_drt_setup.tcl
 TOP_FINAL_SCRIPTS := $(ROOT)/flow/scripts/top_final_setup.tcl
+ECO_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,eco.tcl endpoint_report.tcl)
 PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_DRT_SCRIPTS) \
-                  $(TOP_FINAL_SCRIPTS), \
+                  $(TOP_FINAL_SCRIPTS) $(ECO_SCRIPTS), \
                   $(FLOW_SCRIPTS))
 
 # The partition's stages do not read the top's own hooks
@@ -171,6 +173,44 @@ $(LINK)/abstract.stamp: $(LINK)/abstract.hash
 	touch $@
 
 # -----------------------------------------------------------------------------
+# Timing ECO of one level
+# -----------------------------------------------------------------------------
+# The routed level is finished once as it stands, and sign-off extracts and
+# times that layout. The ECO then repairs the routed database on sign-off's
+# own parasitics, each corner read for itself, and the level is finished
+# again. The flow's endpoint slacks on those parasitics are compared with
+# sign-off's, one corner a session. A slack miss still writes the SPEF, so
+# only missing parasitics stop the stage.
+# $(1) level folder, $(2) design, $(3) short name
+define eco_stage
+$(1)/eco/signoff.stamp: $(1)/eco/pre.gds
+	sed -e 's#^def .*#def   = "$(patsubst $(ROOT)/%,%,$(1))/eco/pre.def"#' \
+	    -e 's#^gds .*#gds   = "$(patsubst $(ROOT)/%,%,$(1))/eco/pre.gds"#' \
+	    $(ROOT)/signoff/$(2).toml > $(1)/eco/signoff.toml
+	cd $(ROOT) && $$(SIGNOFF) run $(1)/eco/signoff.toml --only parasitics,slack -j $$(ECO_SIGNOFF_CORES) \
+	  --out $(1)/eco/signoff > $(1)/eco/signoff.log 2>&1 || true
+	tail -3 $(1)/eco/signoff.log
+	for corner in SS TT FF; do test -s $(1)/eco/signoff/parasitics/$$$$corner.spef || exit 1; done
+	touch $$@
+
+$(1)/eco/correlation.stamp: $(1)/eco/signoff.stamp $(ROOT)/flow/scripts/endpoint_report.tcl $(ROOT)/scripts/correlate.py
+	for corner in SS FF; do \
+	  $$($(3)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/endpoint_report.tcl RUN_LOG_NAME_STEM=eco_endpoints_$$$$corner \
+	    CORNERS=$$$$( [ $$$$corner = SS ] && echo slow || echo fast ) REPORT_ODB=$(1)/eco/pre.odb \
+	    REPORT_SPEF=$(1)/eco/signoff/parasitics/$$$$corner.spef REPORT_FILE=$(1)/eco/endpoints_$$$$corner.txt \
+	    || exit 1; \
+	  python3 $(ROOT)/scripts/correlate.py --label "$(2) $$$$corner" --flow $(1)/eco/endpoints_$$$$corner.txt \
+	    --signoff $(1)/eco/signoff/timing/func/$$$$corner/sta.tsv --report $(1)/eco/correlation_$$$$corner.rpt \
+	    || exit 1; \
+	done
+	touch $$@
+
+$(1)/eco.hash: $(1)/eco/correlation.stamp FORCE
+	$$(call content_hash,$(1)/routed.odb $(1)/eco/signoff/parasitics/SS.spef $(1)/eco/signoff/parasitics/FF.spef \
+	  $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/$(2)/config.mk,$(THREADS))
+endef
+
+# -----------------------------------------------------------------------------
 # Partition layout: clock tree, routing, GDS
 # -----------------------------------------------------------------------------
 # Each stage restarts the stock flow from the database of the stage before.
@@ -215,7 +255,19 @@ $(LINK)/routed.odb: $(LINK)/route.hash
 $(LINK)/final.hash: $(LINK)/routed.odb FORCE
 	$(call content_hash,$(LINK)/routed.odb $(ROOT)/flow/cube_link/config.mk,$(THREADS))
 
-$(LINK)/final.gds: $(LINK)/final.hash
+$(LINK)/eco/pre.gds: $(LINK)/final.hash
+	$(LINK_ORFS) do-finish do-gds
+	mkdir -p $(LINK)/eco
+	cp $(LINK_RESULTS)/6_final.odb $(LINK)/eco/pre.odb
+	cp $(LINK_RESULTS)/6_final.def $(LINK)/eco/pre.def
+	cp $(LINK_RESULTS)/6_final.gds $@
+
+$(eval $(call eco_stage,$(LINK),cube_link,LINK))
+
+$(LINK)/final.gds: $(LINK)/eco.hash
+	cp $(LINK)/routed.odb $(LINK_RESULTS)/5_route.odb
+	$(LINK_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_DIR=$(LINK)/eco ECO_SPEF_DIR=$(LINK)/eco/signoff/parasitics
 	$(LINK_ORFS) do-finish do-gds
 	cp $(LINK_RESULTS)/6_final.odb $(LINK)/final.odb
 	cp $(LINK_RESULTS)/6_final.def $(LINK)/final.def
@@ -290,7 +342,19 @@ $(TOP)/final.hash: $(TOP)/routed.odb FORCE
 	$(call content_hash,$(TOP)/routed.odb $(ROOT)/flow/cube_router/config.mk $(TOP_FINAL_SCRIPTS) \
 	  $(LINK)/final.gds,$(THREADS))
 
-$(TOP)/final.gds: $(TOP)/final.hash
+$(TOP)/eco/pre.gds: $(TOP)/final.hash
+	$(TOP_ORFS) do-finish do-gds
+	mkdir -p $(TOP)/eco
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/eco/pre.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/eco/pre.def
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(eval $(call eco_stage,$(TOP),cube_router,TOP))
+
+$(TOP)/final.gds: $(TOP)/eco.hash
+	cp $(TOP)/routed.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_DIR=$(TOP)/eco ECO_SPEF_DIR=$(TOP)/eco/signoff/parasitics
 	$(TOP_ORFS) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def

@@ -73,6 +73,12 @@ export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
 export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_link_shift.sdc
 
 # -----------------------------------------------------------------------------
+# Timing ECO
+# -----------------------------------------------------------------------------
+export ECO_SETUP_MARGIN       = 0
+export ECO_HOLD_MARGIN        = 5
+
+# -----------------------------------------------------------------------------
 # Routing and views
 # -----------------------------------------------------------------------------
 export ABSTRACT_SOURCE        = 6_final

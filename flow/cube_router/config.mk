@@ -86,6 +86,12 @@ export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_router_shift.sdc
 export SHIFT_HOLD_MARGIN      = 35
 
 # -----------------------------------------------------------------------------
+# Timing ECO
+# -----------------------------------------------------------------------------
+export ECO_SETUP_MARGIN       = 0
+export ECO_HOLD_MARGIN        = 5
+
+# -----------------------------------------------------------------------------
 # Routing and GDS
 # -----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_grt_setup.tcl

@@ -1,0 +1,138 @@
+# =============================================================================
+# eco.tcl : timing ECO on the routed database
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set report_dir $::env(ECO_DIR)
+
+# -----------------------------------------------------------------------------
+# Constraints and sign-off parasitics
+# -----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The tx window is set by the fixed launch cluster and the lane buffers,
+# which no repair may resize or buffer around, so this session leaves the
+# window out. Sign-off still judges it.
+set_false_path -to [get_ports -quiet tx_data*]
+
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+
+# Cells at the pins stay as placed
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM FIXED}} {
+    $inst setDoNotTouch 1
+  }
+}
+
+proc worst_slack {side corner} {
+  set end [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+  return [expr {$end eq "" ? "none" : [format %.1f [get_property $end slack]]}]
+}
+
+set out [open $report_dir/eco_slack.rpt w]
+foreach corner {slow fast} {
+  puts $out [format "before %-5s setup %8s ps  hold %8s ps" $corner \
+    [worst_slack max $corner] [worst_slack min $corner]]
+}
+close $out
+
+# -----------------------------------------------------------------------------
+# Net and cell snapshot
+# -----------------------------------------------------------------------------
+# A net whose pins change or move loses its wires and is routed again.
+proc net_key {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+
+set before_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_key $net]
+  }
+}
+set before_masters {}
+foreach inst [$block getInsts] {
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells move in legalization.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_masters $name]} {
+    continue
+  }
+  if {[dict get $before_masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_key $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+source_step_tcl PRE DETAIL_ROUTE
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Results
+# -----------------------------------------------------------------------------
+# Timing after the patch is judged by sign-off on fresh parasitics.
+set added [expr {[llength [$block getInsts]] - [dict size $before_masters]}]
+set out [open $report_dir/eco_slack.rpt a]
+puts $out "cells added $added, nets routed again $rerouted"
+close $out
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
