@@ -87,7 +87,7 @@ signoff: signoff-link signoff-top
 # -----------------------------------------------------------------------------
 # The project's own checks
 # -----------------------------------------------------------------------------
-.PHONY: checks check-reset check-scan check-census check-lanes check-lanes-bad \
+.PHONY: checks check-reset check-scan check-census check-census-bad check-lanes check-lanes-bad \
         check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad
 
 CHECK_DIR    := $(ROOT)/build/checks
@@ -98,7 +98,7 @@ CORNER_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_$(1)_nldm_2111
                   $(LIB_DIR)/asap7sc7p5t_$(kind))) $(MACRO_LIBS)
 ROUTED_LEFS  := $(KIT_LEFS) $(LINK)/cube_link.lef
 
-checks: floorplan-check-top check-reset check-scan check-census check-lanes check-lanes-bad \
+checks: floorplan-check-top check-reset check-scan check-census check-census-bad check-lanes check-lanes-bad \
         check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad
 
 check-reset:
@@ -123,8 +123,21 @@ check-scan: $(CHECK_DIR)/cube_link_scan.v $(CHECK_DIR)/cube_router_scan.v
 	  --top-chains $(TOP)/scan_chains.txt --work $(CHECK_DIR)/scan_top
 
 check-census:
-	CENSUS_LEFS="$(ROUTED_LEFS)" CENSUS_LINK_DEF=$(LINK)/final.def CENSUS_TOP_DEF=$(TOP)/final.def \
+	CENSUS_LEFS="$(ROUTED_LEFS)" CENSUS_LINK_DEF=$(LINK)/final.def CENSUS_LINK_NETLIST=$(LINK)/synth.v \
+	  CENSUS_TOP_DEF=$(TOP)/final.def CENSUS_TOP_NETLIST=$(TOP)/synth.v \
 	  $(OPENROAD_RUN) $(ROOT)/scripts/census.tcl
+
+# The census must fail on a partition cell that no class takes, and name it.
+CENSUS_CASES := $(ROOT)/tests/cases
+
+check-census-bad:
+	output=$$(CENSUS_LEFS="$(KIT_LEFS) $(CENSUS_CASES)/slvt_over_limit_cube_link.lef" \
+	  CENSUS_LINK_DEF=$(CENSUS_CASES)/census_unclassed_link.def \
+	  CENSUS_LINK_NETLIST=$(CENSUS_CASES)/census_unclassed_link.v \
+	  CENSUS_TOP_DEF=$(CENSUS_CASES)/slvt_over_limit_top.def \
+	  CENSUS_TOP_NETLIST=$(CENSUS_CASES)/census_unclassed_top.v \
+	  $(OPENROAD_RUN) $(ROOT)/scripts/census.tcl 2>&1); status=$$?; echo "$$output"; \
+	  [ $$status -ne 0 ] && grep -q 'no class for cube_link cell eco_buffer_0 (BUFx2_ASAP7_75t_R)' <<< "$$output"
 
 # Per-lane windows of the signed-off partition, one corner a session
 define lane_report
