@@ -214,7 +214,11 @@ check-clocks-bad:
 SLVT_CORNER_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*)
 
 launch-study:
+	mkdir -p $(CHECK_DIR)
 	python3 $(ROOT)/scripts/launch_study.py --work $(CHECK_DIR)/launch_study \
+	  --report $(CHECK_DIR)/launch_study.txt --jobs 2 \
 	  --timer "openroad -no_init -no_splash -threads 1 -exit" \
 	  --lefs $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  --libs-ss $(call SLVT_CORNER_LIBS,SS) --libs-ff $(call SLVT_CORNER_LIBS,FF) | tee $(CHECK_DIR)/launch_study.txt
+	  --sdc $(ROOT)/constraints/cube_link_func.sdc \
+	  --libs-ss $(call SLVT_CORNER_LIBS,SS) --libs-tt $(call SLVT_CORNER_LIBS,TT) \
+	  --libs-ff $(call SLVT_CORNER_LIBS,FF)
