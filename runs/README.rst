@@ -38,6 +38,7 @@ cube_router-08           top         routed, GDS  -81.5 (9)   --         +8.4 (9
 flat-01-timing           both        flat timing  -22.8 (10)  --         -15.7 (10)  --        --   144,109  --
 cube_link-07-launch      cube_link   routed, GDS  -12.5 (5)   -263       -12.1 (5)   0         0    --       --
 cube_router-09-closure   top         routed, GDS  -81.5 (8)   --         met (8)     --        0    154,536  --
+cube_link-08-launch      cube_link   ideal lanes  -2.4 (11)   --         --          --        --   --       --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -57,3 +58,5 @@ worst hold of the other endpoints, both at commit 61fda18.
 (10) Both levels linked as one netlist, on the sign-off outputs of
 cube_router-07 and cube_link-06. Only the tx window fails, and the core
 register paths have +23.1 ps.
+(11) The tx window of the best ideal lanes at SS, timed alone without a
+layout (record cube_link-08-launch-study).
