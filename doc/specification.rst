@@ -508,25 +508,68 @@ switches, and the spread of each arc over the merge pins and pin
 capacitances that the timer takes at its late and early extremes. Both are
 counted by timing ideal lanes alone (``scripts/launch_study.py``, run by
 ``make launch-study`` in the timer that sign-off runs, with a 30 ps clock
-slew, 5 fF loads and no wires). The lane and the ``tx_clk`` lane may differ,
-so that the clock lane's own delay centers the lanes. The best pairs are
-listed below, with the slack of the worst edge.
+slew at the leaf, no wires, and the 5 fF that the partition's constraints
+set on every output). The study times every SLVT lane structure with fixed
+arcs at SS, TT and FF:
 
-==================================  ==================================  =======  =======
-Data lane (flops, merge, buffer)    Clock lane (flops, merge, buffer)   SS       FF
-==================================  ==================================  =======  =======
-DFFHQNx1, AO22x1, BUFx3             DFFHQNx2, AO22x1, BUFx2             -4.1 ps  +0.4 ps
-DFFHQNx1, AO22x2, BUFx4f            DFFHQNx2, AO22x1, BUFx2             -4.5     +0.3
-DFFHQNx1, AO22x2, BUFx4f            the same as the data lane           -12.0    -4.0
-==================================  ==================================  =======  =======
+- launch flops DFFHQNx1 to x3 on the rising edge, and DFFLQNx1 to x3 or
+  DFFHQNx1 to x3 on an inverted leaf on the falling edge,
+- merges AO22x1 and AO22x2, AOI22xp33 to x1, and every pair of NAND2
+  drives, with the rising pair on either pin of each term,
+- every SLVT buffer (BUFx2 to BUFx24, HB1xp67 to HB4xp67) at the pin.
 
-No pair closes the window at SS, so even an ideal layout misses it there by
-about 4 ps. The window is carried as a risk of the specification's budget
-at SS. The layout keeps the second pair (the lane cells that the RTL
-instantiates, with the clock lane's cells swapped by the layout scripts),
-builds the cluster from SLVT cells placed in lane order at the pins, keeps
-the launch flops out of scan, and hangs the cluster on four leaves under one
-root. The figures of the routed partition are in run cube_link-07.
+The inverted leaf is one inverter that clocks the falling flops of all 32
+lanes and of ``tx_clk``, 66 clock pins. Its delay is common to data and
+clock, so it is taken out before the derate, as the timer's reconvergence
+credit does. INVx2 to INVx13 are tried, and those whose clock-pin slew
+exceeds 60 ps at TT (INVx4 and smaller) are dropped. An AO22 or NAND2 pair takes ``rise_true`` with
+``fall_comp`` in one term and ``rise_comp`` with ``fall_true`` in the other.
+The inverting AOI22 takes ``rise_true`` with ``fall_true`` and ``rise_comp``
+with ``fall_comp``, which restores the pin to rise ^ fall behind the
+buffer. The study checks each structure's logic against the Liberty
+functions. The ``tx_clk`` lane may differ from the data lanes, and its
+rising and falling flops may differ in size, so that its own delay centers
+the lanes on each edge.
+
+The best structures are listed below with the slack of the worst edge, in
+ps, from run cube_link-08.
+
+=================================  ==========  ==========  ==========
+Structure                          SS          TT          FF
+=================================  ==========  ==========  ==========
+Best at the worst corner and SS    -2.4        -0.5        +0.5
+Best at TT alone                   -8.7        +3.2        +4.0
+Best at FF alone                   -12.8       -0.4        +5.7
+Best without an inverted leaf      -2.6        -1.8        -0.8
+Present layout                     -4.5        -1.3        +0.3
+=================================  ==========  ==========  ==========
+
+The cells of the best structure are given below. Pins of the NAND2 pair
+are named by stage (``a`` and ``b`` feed pins A and B of the last NAND2).
+
+==============  ============================  ====================================
+Cell            Data lane                     ``tx_clk`` lane
+==============  ============================  ====================================
+Rising flops    DFFHQNx1                      DFFHQNx2
+Falling flops   DFFHQNx1 on the INVx13 leaf   DFFHQNx2 on the INVx13 leaf
+Merge           AO22x1                        NAND2xp67 pair into NAND2xp33
+Merge pins      A1 ``rise_true``,             a.A ``rise_true``, a.B ``fall_comp``,
+                A2 ``fall_comp``,             b.A ``rise_comp``, b.B ``fall_true``
+                B1 ``rise_comp``,
+                B2 ``fall_true``
+Pin buffer      BUFx3                         BUFx2
+==============  ============================  ====================================
+
+No structure closes the window at SS, so even an ideal layout misses it
+there by 2.4 ps. The window is carried as a risk of the specification's
+budget at SS. The layout keeps the present structure (the lane cells that
+the RTL instantiates, with the clock lane's cells swapped by the layout
+scripts), builds the cluster from SLVT cells placed in lane order at the
+pins, keeps the launch flops out of scan, and hangs the cluster on four
+leaves under one root. The figures of the routed partition are in run
+cube_link-07. The inverted leaf of the best structure would need the
+falling flops of every lane on one leaf net, which the four leaves of the
+present layout do not give.
 
 At the top the partition is one Liberty cell, and OCV then falls on whole
 arcs that include ``P``, so the window would need about 0.2 ``P`` more
