@@ -64,7 +64,7 @@ export TOP_RESET_PIN_BUFFER = BUFx2_ASAP7_75t_R
 export POST_RESIZE_TCL      = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SKIP_REPORT_METRICS  = 1
-export HOLD_SLACK_MARGIN    = 40
+export HOLD_SLACK_MARGIN    = 10
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -83,7 +83,7 @@ export TOP_LEAF_OFFSET        = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
 export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_router_shift.sdc
-export SHIFT_HOLD_MARGIN      = 35
+export SHIFT_HOLD_MARGIN      = 10
 
 # -----------------------------------------------------------------------------
 # Timing ECO
