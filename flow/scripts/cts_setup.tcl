@@ -4,6 +4,7 @@
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+source [file join [file dirname [info script]] tx_lanes.tcl]
 
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
@@ -37,8 +38,7 @@ foreach bterm [$block getBTerms] {
   }
   set buffer [[driver_iterm [$bterm getNet]] getInst]
   set merge [[driver_iterm [[$buffer findITerm A] getNet]] getInst]
-  foreach pin {A1 B1 A2 B2} {
-    set flop [[driver_iterm [[$merge findITerm $pin] getNet]] getInst]
+  foreach flop [lindex [tx_lane_cells $merge] 1] {
     lappend clock_iterms [$flop findITerm CLK]
   }
 }
@@ -81,7 +81,10 @@ set lane_xs [lsort -integer [dict keys $lanes]]
 
 set count $::env(TX_LEAF_COUNT)
 
-create_ndr -name tx_leaf_rule -width {M4:M5 *2} -spacing {M4:M5 *2}
+# The leaf and root nets are wide on M4 and M5, so that their wire delay
+# spreads little along the cluster.
+set width $::env(TX_LEAF_WIDTH)
+create_ndr -name tx_leaf_rule -width "M4:M5 *$width" -spacing "M4:M5 *2"
 
 proc tree_buffer {name master x row} {
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]

@@ -85,9 +85,18 @@ set is_top [expr {[$block findBTerm core_rst_n] ne "NULL"}]
 if {!$is_top} {
   set edge_gap 1.0
 
-  # North, PHY lane order
+  # North, PHY lane order. The rx pins keep the pitch of the whole row, and
+  # the tx pins close up about the middle of their share of it, so that the
+  # launch cluster is short enough for one leaf.
   set north [lane_order rx_clk rx_data rx_rst_n tx_clk tx_data]
-  place_row $north north $edge_gap [expr {$::die_width - $edge_gap}]
+  set step [expr {($::die_width - 2 * $edge_gap) / ([llength $north] - 1)}]
+  set rx_count [expr {[llength $north] - 33}]
+  set rx_pins [lrange $north 0 [expr {$rx_count - 1}]]
+  set tx_pins [lrange $north $rx_count end]
+  place_row $rx_pins north $edge_gap [expr {$edge_gap + ($rx_count - 1) * $step}]
+  set tx_middle [snap_track [expr {$edge_gap + ($rx_count + 16) * $step}]]
+  set tx_first [expr {$tx_middle - 16 * $::plan_tx_pitch}]
+  place_row $tx_pins north $tx_first [expr {$tx_first + 32 * $::plan_tx_pitch}]
 
   # South, west to east: retry buffer, requests and responses, registers, clock and test
   set south {}

@@ -13,6 +13,55 @@ foreach row [$block getRows] {
 }
 set ::pin_rows [lmap item [lsort -integer -decreasing -index 0 $::pin_rows] {lindex $item 1}]
 
+source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] tx_lanes.tcl]
+
+# -----------------------------------------------------------------------------
+# Launch tiles and their taps
+# -----------------------------------------------------------------------------
+# Each tx lane takes one tile of the tx pin pitch, from the site at or below
+# half a pitch west of its pin. A tap in the cluster's rows moves into the
+# last two sites of the nearest tile, which the tile keeps free, so every
+# tile is placed alike.
+set ::tile_pitch [expr {round($::plan_tx_pitch * $::dbu)}]
+set tile_site [[[lindex $::pin_rows 0] getSite] getWidth]
+set tile_x0   [[[lindex $::pin_rows 0] getBBox] xMin]
+set ::tile_starts {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^tx_(data\[|clk$)} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set left [expr {([$box xMin] + [$box xMax]) / 2 - $::tile_pitch / 2}]
+    dict set ::tile_starts [$bterm getName] [expr {$tile_x0 + (($left - $tile_x0) / $tile_site) * $tile_site}]
+  }
+}
+set tile_lefts [lsort -integer [dict values $::tile_starts]]
+set cluster_left  [lindex $tile_lefts 0]
+set cluster_right [expr {[lindex $tile_lefts end] + $::tile_pitch}]
+
+set moved 0
+set tap_rows [lmap row [lrange $::pin_rows 0 7] {lindex [$row getOrigin] 1}]
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y ni $tap_rows || $x < $cluster_left - $::tile_pitch || $x > $cluster_right} {
+    continue
+  }
+  set tile [expr {max(0, min([llength $tile_lefts] - 1, round(double($x - $cluster_left) / $::tile_pitch)))}]
+  # tx_clk's tile is full with its NAND2 pair
+  if {[lindex $tile_lefts $tile] == [dict get $::tile_starts tx_clk]} {
+    set tile [expr {$tile + 1}]
+  }
+  set width  [[$inst getMaster] getWidth]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {[lindex $tile_lefts $tile] + $::tile_pitch - $width}] $y
+  $inst setPlacementStatus $status
+  incr moved
+}
+puts "pin_cells: $moved taps moved into the launch tiles"
+
 # Fixed cells (taps) of the top rows, as x ranges by row index
 set ::fixed_spans {}
 set lowest [lindex [[lindex $::pin_rows 7] getOrigin] 1]
@@ -142,6 +191,14 @@ puts "pin_cells: $captured capture flops at the rx pins"
 # four rows below, in the order of the merge's inputs. Sign-off wants a
 # buffer at every port that switches, so each merge drives its port through
 # an SLVT buffer of its own. tx_clk's is weaker, to delay its edge.
+proc place_in_tile {inst left row_index} {
+  set row [lindex $::pin_rows $row_index]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
 set lane_buffer  [[ord::get_db] findMaster $::env(TX_PORT_BUFFER)]
 set clock_buffer [[ord::get_db] findMaster $::env(TX_CLOCK_PORT_BUFFER)]
 set launched 0
@@ -166,17 +223,18 @@ foreach bterm [$block getBTerms] {
   $driver connect $merge_net
   [$buffer findITerm A] connect $merge_net
   [$buffer findITerm Y] connect [$bterm getNet]
-  want_at_pin $buffer [expr {$x + [$buffer_master getWidth] / 2 + 20}] 0
-  want_at_pin $merge [expr {$x - [[$merge getMaster] getWidth] / 2 - 20}] 0
+  # Merge cells and buffer side by side in the top row, one flop a row below
+  lassign [tx_lane_cells $merge] merges flops
+  set tile [dict get $::tile_starts [$bterm getName]]
+  set left $tile
+  foreach inst [concat $merges [list $buffer]] {
+    place_in_tile $inst $left 0
+    set left [expr {$left + [[$inst getMaster] getWidth]}]
+  }
 
   set row_index 1
-  foreach pin {A1 B1 A2 B2} {
-    set net [[$merge findITerm $pin] getNet]
-    set flop_iterm [driver_iterm $net]
-    if {$flop_iterm eq "NULL" || ![[[$flop_iterm getInst] getMaster] isSequential]} {
-      error "pin_cells: [$bterm getName] merge input $pin has no launch flop"
-    }
-    want_at_pin [$flop_iterm getInst] $x $row_index
+  foreach flop $flops {
+    place_in_tile $flop $tile $row_index
     incr row_index
     incr launched
   }

@@ -14,6 +14,10 @@ set ::plan_link_margin    1.08
 set ::plan_top_margin     2.16
 set ::plan_macro_halo     2.16
 set ::plan_lane_pairs     4
+
+# Pitch of a link's 33 tx pins: one launch tile a lane, on both the M5 track
+# and the site grid (27 tracks, 24 sites), so every tile is alike.
+set ::plan_tx_pitch       1.296
 set ::plan_retry_master   fakeram_256x128
 set ::plan_tag_master     fakeregfile_128x64
 set ::plan_link_master    cube_link

@@ -63,34 +63,71 @@ foreach inst [lsort -unique $cluster] {
 puts "tx_launch_vt: $moved cells of the launch cluster in SLVT"
 
 # -----------------------------------------------------------------------------
-# Clock lane
+# Lane cells
 # -----------------------------------------------------------------------------
-# Stronger flops and a weaker merge cell on the tx_clk lane delay the clock
-# edge at its pin by about 8 ps against the data lanes, which centres the
-# lanes in the window at both corners (runs/cube_link-07-launch.rst).
-set clock_cells {
-  DFFHQNx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL
-  DFFLQNx1_ASAP7_75t_SL DFFLQNx2_ASAP7_75t_SL
-  AO22x2_ASAP7_75t_SL   AO22x1_ASAP7_75t_SL
-}
-set resized 0
-foreach inst [$block getInsts] {
-  if {![string match u_tx_launch.u_clock_merge.* [$inst getName]]} {
-    continue
-  }
-  set name [[$inst getMaster] getName]
-  if {![dict exists $clock_cells $name]} {
-    continue
-  }
-  $inst setDoNotTouch 0
-  if {[$inst swapMaster [$db findMaster [dict get $clock_cells $name]]]} {
+# The sizes are those of the launch study's best structure at TT
+# (runs/cube_link-08-launch-study.rst). The data lanes take stronger falling
+# flops and a weaker merge. The clock lane takes the strongest flops, and
+# its AO22 becomes a NAND2 pair into a last NAND2, whose stages alternate in
+# sense, which delays and centres the tx_clk edges on the data lanes.
+proc resize_cells {pattern sizes} {
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match $pattern [$inst getName]] || ![dict exists $sizes $name]} {
+      continue
+    }
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster [[ord::get_db] findMaster [dict get $sizes $name]]]} {
+      error "tx_launch_vt: [$inst getName] not resized"
+    }
+    $inst setDoNotTouch 1
     incr resized
   }
-  $inst setDoNotTouch 1
+  return $resized
 }
-if {[$block findInst u_tx_launch.u_clock_merge.u_merge_cell] ne "NULL"} {
-  if {$resized != 5} {
-    error "tx_launch_vt: $resized cells of the clock lane resized, 5 expected"
+
+set lane_sizes [dict create \
+  DFFLQNx1_ASAP7_75t_SL $::env(TX_DATA_FALL_FLOP) \
+  AO22x2_ASAP7_75t_SL   $::env(TX_DATA_MERGE)]
+set resized [resize_cells {u_tx_launch.lane?*.u_lane_merge.*} $lane_sizes]
+
+set clock_sizes [dict create \
+  DFFHQNx1_ASAP7_75t_SL $::env(TX_CLOCK_RISE_FLOP) \
+  DFFLQNx1_ASAP7_75t_SL $::env(TX_CLOCK_FALL_FLOP)]
+set clock_resized [resize_cells {u_tx_launch.u_clock_merge.*} $clock_sizes]
+
+set merge [$block findInst u_tx_launch.u_clock_merge.u_merge_cell]
+if {$merge ne "NULL"} {
+  if {$resized != 96 || $clock_resized != 4} {
+    error "tx_launch_vt: $resized lane cells and $clock_resized clock lane flops resized, 96 and 4 expected"
   }
-  puts "tx_launch_vt: clock lane resized"
+
+  # Clock lane merge
+  set nets [dict create]
+  foreach pin {A1 A2 B1 B2 Y} {
+    dict set nets $pin [[$merge findITerm $pin] getNet]
+  }
+  $merge setDoNotTouch 0
+  odb::dbInst_destroy $merge
+  set first [$db findMaster $::env(TX_CLOCK_NAND_FIRST)]
+  set rise_pair  [odb::dbInst_create $block $first u_tx_launch.u_clock_merge.u_merge_rise]
+  set other_pair [odb::dbInst_create $block $first u_tx_launch.u_clock_merge.u_merge_other]
+  set last [odb::dbInst_create $block [$db findMaster $::env(TX_CLOCK_NAND_LAST)] \
+    u_tx_launch.u_clock_merge.u_merge_cell]
+  set inner_rise  [odb::dbNet_create $block u_tx_launch.u_clock_merge.merge_rise]
+  set inner_other [odb::dbNet_create $block u_tx_launch.u_clock_merge.merge_other]
+  [$rise_pair findITerm A] connect [dict get $nets A1]
+  [$rise_pair findITerm B] connect [dict get $nets A2]
+  [$rise_pair findITerm Y] connect $inner_rise
+  [$other_pair findITerm A] connect [dict get $nets B1]
+  [$other_pair findITerm B] connect [dict get $nets B2]
+  [$other_pair findITerm Y] connect $inner_other
+  [$last findITerm A] connect $inner_rise
+  [$last findITerm B] connect $inner_other
+  [$last findITerm Y] connect [dict get $nets Y]
+  foreach inst [list $rise_pair $other_pair $last] {
+    $inst setDoNotTouch 1
+  }
+  puts "tx_launch_vt: lane cells resized, clock lane merged by a NAND2 pair"
 }
