@@ -60,6 +60,7 @@ set clock_rules {
   {^tx_launch_(root|leaf\d+)$}
   {^core_clk_(trunk|link_trunk|east|west|link_east|link_west|tap\d+|u_link\d+)(_delay\d+)?$}
   {\.u_icg_feed$}
+  {^clone_\d+_u_rx_clock_mux_u_mux$}
 }
 set port_rules {
   {^(input|output)\d+$}
@@ -68,7 +69,7 @@ set port_rules {
 }
 # The resizer's names. Its remapped gates replace synthesized ones, and are
 # counted here with the buffers because repair made them.
-set repair_rule {^(rebuffer|split|clone|remap|load_slew|max_cap|max_length|wire)\d+$}
+set repair_rule {^(rebuffer|split|clone|remap|load_slew|max_cap|max_length|wire|clkgate_enable)\d+$}
 set test_ports  {^(scan_en|scan_mode|scan_clk|scan_in\[\d+\])$}
 
 # Instance names of a synthesized netlist, without the escapes of Verilog
@@ -126,6 +127,11 @@ proc cell_class {inst synthesized} {
     return tie
   }
   if {[dict exists $synthesized [string map {\\ {}} $name]]} {
+    return logic
+  }
+
+  # The layout rebuilds tx_clk's synthesized AO22 merge as a NAND2 pair.
+  if {[regexp {^u_tx_launch\.u_clock_merge\.u_merge_(rise|other)$} $name]} {
     return logic
   }
   if {[regexp {^hold\d+$} $name]} {
