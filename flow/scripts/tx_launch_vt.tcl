@@ -87,18 +87,19 @@ proc resize_cells {pattern sizes} {
   return $resized
 }
 
-set lane_sizes [dict create \
-  DFFLQNx1_ASAP7_75t_SL $::env(TX_DATA_FALL_FLOP) \
-  AO22x2_ASAP7_75t_SL   $::env(TX_DATA_MERGE)]
-set resized [resize_cells {u_tx_launch.lane?*.u_lane_merge.*} $lane_sizes]
-
-set clock_sizes [dict create \
-  DFFHQNx1_ASAP7_75t_SL $::env(TX_CLOCK_RISE_FLOP) \
-  DFFLQNx1_ASAP7_75t_SL $::env(TX_CLOCK_FALL_FLOP)]
-set clock_resized [resize_cells {u_tx_launch.u_clock_merge.*} $clock_sizes]
-
+# Only the partition holds the cluster; the top sees it as one cell.
 set merge [$block findInst u_tx_launch.u_clock_merge.u_merge_cell]
 if {$merge ne "NULL"} {
+  set lane_sizes [dict create \
+    DFFLQNx1_ASAP7_75t_SL $::env(TX_DATA_FALL_FLOP) \
+    AO22x2_ASAP7_75t_SL   $::env(TX_DATA_MERGE)]
+  set resized [resize_cells {u_tx_launch.lane?*.u_lane_merge.*} $lane_sizes]
+
+  set clock_sizes [dict create \
+    DFFHQNx1_ASAP7_75t_SL $::env(TX_CLOCK_RISE_FLOP) \
+    DFFLQNx1_ASAP7_75t_SL $::env(TX_CLOCK_FALL_FLOP)]
+  set clock_resized [resize_cells {u_tx_launch.u_clock_merge.*} $clock_sizes]
+
   if {$resized != 96 || $clock_resized != 4} {
     error "tx_launch_vt: $resized lane cells and $clock_resized clock lane flops resized, 96 and 4 expected"
   }
