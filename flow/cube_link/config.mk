@@ -64,7 +64,7 @@ export TX_CLOCK_NAND_FIRST  = NAND2x1_ASAP7_75t_SL
 export TX_CLOCK_NAND_LAST   = NAND2xp5_ASAP7_75t_SL
 export TNS_END_PERCENT      = 100
 export SKIP_REPORT_METRICS  = 1
-export HOLD_SLACK_MARGIN    = 15
+export HOLD_SLACK_MARGIN    = 5
 
 # -----------------------------------------------------------------------------
 # Clock tree

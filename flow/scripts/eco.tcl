@@ -78,6 +78,24 @@ repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# Shift mode hold on the same parasitics. Its constraints go last, because
+# nothing after them needs the functional ones. The functional clocks go
+# first, since the forwarded tx clocks would otherwise stay behind as hold
+# misses that no buffer can mend.
+foreach clock [all_clocks] {
+  unset_input_delay -clock $clock [all_inputs]
+  unset_output_delay -clock $clock [all_outputs]
+}
+delete_clock [all_clocks]
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set out [open $report_dir/eco_slack.rpt a]
+foreach corner {slow fast} {
+  puts $out [format "shift  %-5s hold %8s ps" $corner [worst_slack min $corner]]
+}
+close $out
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
 # Only new and resized cells move in legalization.
 set held {}
 foreach inst [$block getInsts] {
