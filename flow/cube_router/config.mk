@@ -60,6 +60,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_buffers.tcl
 export DONT_BUFFER_PORTS    = 1
 export TOP_RX_PIN_BUFFER    = BUFx4f_ASAP7_75t_SL
 export TOP_TX_PIN_BUFFER    = BUFx4f_ASAP7_75t_SL
+export TOP_TX_CLOCK_PIN_BUFFER = BUFx4f_ASAP7_75t_SL
 export TOP_RESET_PIN_BUFFER = BUFx2_ASAP7_75t_R
 export POST_RESIZE_TCL      = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -76,15 +76,14 @@ proc row_free {index left right} {
 # because the pins are on the M5 track grid and the cells on the site grid.
 set ::max_shift 12
 
-proc place_group {bterms master} {
-  set width [$master getWidth]
+proc place_group {bterms masters} {
   set row   [lindex $::band_rows 0]
   set site  [[$row getSite] getWidth]
   set x0    [[$row getBBox] xMin]
 
   set starts {}
-  foreach bterm $bterms {
-    set left [expr {[pin_x $bterm] - $width / 2}]
+  foreach bterm $bterms master $masters {
+    set left [expr {[pin_x $bterm] - [$master getWidth] / 2}]
     lappend starts [expr {$x0 + round(double($left - $x0) / $site) * $site}]
   }
 
@@ -92,9 +91,9 @@ proc place_group {bterms master} {
     set shift [expr {$step % 2 ? ($step + 1) / 2 : -$step / 2}]
     for {set index 0} {$index < [llength $::band_rows]} {incr index} {
       set fits 1
-      foreach start $starts {
+      foreach start $starts master $masters {
         set left [expr {$start + $shift * $site}]
-        if {![row_free $index $left [expr {$left + $width}]]} {
+        if {![row_free $index $left [expr {$left + [$master getWidth]}]]} {
           set fits 0
           break
         }
@@ -153,13 +152,24 @@ proc lane_ports {pattern} {
   return $bterms
 }
 
-proc place_lanes {bterms master label} {
-  lassign [place_group $bterms $master] index shift starts
+# Each lane's cell is given by the pattern of its port name that it first
+# matches, so that tx_clk's can be trimmed against the data lanes'.
+proc place_lanes {bterms choices label} {
+  set masters {}
+  foreach bterm $bterms {
+    foreach {pattern master} $choices {
+      if {[regexp $pattern [$bterm getName]]} {
+        lappend masters $master
+        break
+      }
+    }
+  }
+  lassign [place_group $bterms $masters] index shift starts
   set row  [lindex $::band_rows $index]
   set site [[$row getSite] getWidth]
   set y    [lindex [$row getOrigin] 1]
   set offsets {}
-  foreach bterm $bterms start $starts {
+  foreach bterm $bterms start $starts master $masters {
     set buffer [buffer_port $bterm $master]
     set left [expr {$start + $shift * $site}]
     $buffer setOrient [$row getOrient]
@@ -178,12 +188,14 @@ proc place_lanes {bterms master label} {
 # -----------------------------------------------------------------------------
 # Lanes of each link
 # -----------------------------------------------------------------------------
-set rx_master    [$db findMaster $::env(TOP_RX_PIN_BUFFER)]
-set tx_master    [$db findMaster $::env(TOP_TX_PIN_BUFFER)]
-set reset_master [$db findMaster $::env(TOP_RESET_PIN_BUFFER)]
+set rx_master       [$db findMaster $::env(TOP_RX_PIN_BUFFER)]
+set tx_master       [$db findMaster $::env(TOP_TX_PIN_BUFFER)]
+set tx_clock_master [$db findMaster $::env(TOP_TX_CLOCK_PIN_BUFFER)]
+set reset_master    [$db findMaster $::env(TOP_RESET_PIN_BUFFER)]
 
 for {set k 0} {[$block findBTerm rx_clk$k] ne "NULL"} {incr k} {
-  place_lanes [lane_ports "^(rx_data$k\\\[\\d+\\\]|rx_clk$k)\$"] $rx_master "rx lanes of link $k"
-  place_lanes [lane_ports "^(tx_data$k\\\[\\d+\\\]|tx_clk$k)\$"] $tx_master "tx lanes of link $k"
-  place_lanes [lane_ports "^rx_rst_n$k\$"] $reset_master "rx reset of link $k"
+  place_lanes [lane_ports "^(rx_data$k\\\[\\d+\\\]|rx_clk$k)\$"] [list . $rx_master] "rx lanes of link $k"
+  place_lanes [lane_ports "^(tx_data$k\\\[\\d+\\\]|tx_clk$k)\$"] \
+    [list "^tx_clk" $tx_clock_master . $tx_master] "tx lanes of link $k"
+  place_lanes [lane_ports "^rx_rst_n$k\$"] [list . $reset_master] "rx reset of link $k"
 }
