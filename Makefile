@@ -82,7 +82,10 @@ signoff-link:
 signoff-top:
 	$(SIGNOFF) run signoff/cube_router.toml
 
-signoff: signoff-link signoff-top
+# Every level from RTL through the ECO stage, both levels' sign-off, then the
+# project's own checks, with one verdict line at the end.
+signoff: final-link views-link final-top
+	bash $(ROOT)/scripts/signoff_all.sh
 
 # -----------------------------------------------------------------------------
 # The project's own checks
