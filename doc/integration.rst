@@ -149,7 +149,10 @@ within 3 ns before the next edge. A tester that changes inputs sooner must
 be checked against the top's ``scan_clk`` insertion, which the inputs' first
 flops are not padded for. The 132 tx launch flops of each partition are on
 no chain, because a scan flop's uneven output edges would cost the
-transmit window, so the chains do not test them.
+transmit window. The chains neither load nor observe them, so their faults,
+those of their next-state gates and those of the merge cells (about 2.2% of
+a partition's flops and their cones) must be covered by a functional pattern
+that sends link traffic and checks it at the tx pins.
 
 8 Hand-off views
 ================

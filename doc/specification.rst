@@ -104,8 +104,22 @@ inactive, so no reset acts during a shift. ``scan_en`` selects the scan path
 of every flop and drives the test enable of every clock gate, so all gated
 clocks run while shifting.
 
-The design uses full scan. Every functional flop uses its reset
-synchronously and is a scan flop. There are 20 chains: chains ``4k`` to
+The design uses full scan, with one exception. Every functional flop uses
+its reset synchronously and is a scan flop, except the 132 transmit launch
+flops of each partition (528 in all, 2.2% of the 5,951 flops of a
+partition). A scan flop's input multiplexer and its uneven clock-to-output
+edges would take the transmit window (section 5.2). Scan flops as launch
+flops were one cause of the first layout's 23 ps miss at SS (runs
+cube_link-05 and cube_link-07). The chains
+therefore neither load nor observe the launch flops, and the stuck-at faults
+of those flops, of their next-state logic and
+of the 33 merge cells of a partition are not covered by scan. They are
+exercised by the functional testbench, in which every lane carries every
+flit on both edges into the cube model, which checks each packet's CRC and
+sequence number (Link protocol, section 5.3), and a manufacturing test must
+cover them by a functional pattern at the tx pins.
+
+There are 20 chains: chains ``4k`` to
 ``4k+3`` run through link ``k`` and chains 16 to 19 through the top's own
 logic. A chain never mixes clock trees, so no lock-up latch is needed, and
 chains on one tree are balanced to at most about 1,500 flops.
@@ -562,14 +576,30 @@ Pin buffer      BUFx3                         BUFx2
 
 No structure closes the window at SS, so even an ideal layout misses it
 there by 2.4 ps. The window is carried as a risk of the specification's
-budget at SS. The layout keeps the present structure (the lane cells that
-the RTL instantiates, with the clock lane's cells swapped by the layout
-scripts), builds the cluster from SLVT cells placed in lane order at the
-pins, keeps the launch flops out of scan, and hangs the cluster on four
-leaves under one root. The figures of the routed partition are in run
-cube_link-07. The inverted leaf of the best structure would need the
-falling flops of every lane on one leaf net, which the four leaves of the
-present layout do not give.
+budget at SS. The best structure also needs the falling flops of every lane
+on one inverted leaf, whose net would span the whole cluster, and the
+layout's wires take more than its 0.5 ps at TT. The layout therefore builds
+the structure that is best at TT, which leaves the widest margin at TT and
+FF, and gives up SS. Its cells are listed below.
+
+==============  ============================  ====================================
+Cell            Data lane                     ``tx_clk`` lane
+==============  ============================  ====================================
+Rising flops    DFFHQNx1                      DFFHQNx3
+Falling flops   DFFLQNx2                      DFFLQNx3
+Merge           AO22x1                        NAND2x1 pair into NAND2xp5
+Pin buffer      BUFx3                         BUFx4
+==============  ============================  ====================================
+
+The RTL instantiates AO22x2 merges and x1 flops, which the layout scripts
+resize, and the ``tx_clk`` lane's AO22 is rebuilt as the NAND2 pair. The tx
+pins of a link are placed at 1.296 um, so that each lane takes one tile of
+that width under its pin, with its merge cells and pin buffer in the top row
+and its four flops in the four rows below, every tile alike. The cluster
+hangs on four leaves of eight or nine lanes under one root. A lane that
+shares ``tx_clk``'s leaf loses only the leaf's wire to the derate, and one
+on another leaf also loses the two leaf buffers, about 6 ps of the window
+(run cube_link-09).
 
 At the top the partition is one Liberty cell, and OCV then falls on whole
 arcs that include ``P``, so the window would need about 0.2 ``P`` more
