@@ -218,3 +218,8 @@ launch-study:
 	  --timer "openroad -no_init -no_splash -threads 1 -exit" \
 	  --lefs $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --libs-ss $(call SLVT_CORNER_LIBS,SS) --libs-ff $(call SLVT_CORNER_LIBS,FF) | tee $(CHECK_DIR)/launch_study.txt
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+include $(ROOT)/flow/views.mk
