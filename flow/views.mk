@@ -161,9 +161,48 @@ $(VIEWS)/readback.stamp: $(VIEWS)/readback.hash
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
-.PHONY: views
+.PHONY: views views-bad
 
 # The partition's own views come first, because the top's floorplan reads its
 # abstract.
 views: $(LINK)/views.stamp $(VIEWS)/readback.stamp
 
+# -----------------------------------------------------------------------------
+# Read-back on bad inputs
+# -----------------------------------------------------------------------------
+# Each case must be refused by its own check with the named miss, so that a
+# check which cannot run does not pass here.
+BAD_VIEWS := $(ROOT)/build/checks/views_bad
+CASES     := $(ROOT)/tests/cases
+
+# $(1) case, $(2) expected miss, $(3) command
+define refused
+	@{ $(3); } > $(BAD_VIEWS)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_view)' $(BAD_VIEWS)/$(1).log | head -4; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL $(2)' $(BAD_VIEWS)/$(1).log; then \
+	    echo "views-bad: $(1) was not refused with '$(2)' (status $$status)"; exit 1; \
+	  fi; \
+	  echo "views-bad: $(1) refused"
+endef
+
+views-bad:
+	mkdir -p $(BAD_VIEWS)
+	head -n 20 $(CASES)/view_small.lib > $(BAD_VIEWS)/truncated.lib
+	$(PYTHON_EXE) $(CASES)/view_empty_cell.py $(BAD_VIEWS)/empty_cell.gds
+	$(call refused,wrong_side,pin_sides,CHECK_DESIGN=cube_link CHECK_TECH_LEF=$(TECH_LEF) \
+	  CHECK_LEF=$(CASES)/view_wrong_side.lef CHECK_LIB=$(CASES)/view_small.lib CHECK_UNTIMED="" \
+	  $(VIEW_OR) $(ROOT)/scripts/check_view_abstract.tcl)
+	$(call refused,truncated_lib,liberty,CHECK_DESIGN=cube_link CHECK_TECH_LEF=$(TECH_LEF) \
+	  CHECK_LEF=$(CASES)/view_wrong_side.lef CHECK_LIB=$(BAD_VIEWS)/truncated.lib CHECK_UNTIMED="" \
+	  $(VIEW_OR) $(ROOT)/scripts/check_view_abstract.tcl)
+	$(call refused,missing_cell,link,CHECK_DESIGN=view_missing_cell CHECK_CORNER=TT \
+	  CHECK_LIBS="$(call CORNER_LIBS,TT)" CHECK_NETLIST=$(CASES)/view_missing_cell.v \
+	  $(VIEW_STA) $(ROOT)/scripts/check_view_netlist.tcl)
+	$(call refused,partial_spef,spef,CHECK_DESIGN=view_small CHECK_CORNER=TT \
+	  CHECK_LIBS="$(call CORNER_LIBS,TT)" CHECK_NETLIST=$(CASES)/view_small.v CHECK_SPEF=$(CASES)/view_partial.spef \
+	  $(VIEW_STA) $(ROOT)/scripts/check_view_netlist.tcl)
+	$(call refused,helper_sdc,sdc,CHECK_DESIGN=view_small CHECK_CORNER=TT \
+	  CHECK_LIBS="$(call CORNER_LIBS,TT)" CHECK_NETLIST=$(CASES)/view_small.v CHECK_SDC=$(CASES)/view_helper.sdc \
+	  $(VIEW_STA) $(ROOT)/scripts/check_view_netlist.tcl)
+	$(call refused,empty_cell,gds,$(PYTHON_EXE) $(ROOT)/scripts/check_view_gds.py $(BAD_VIEWS)/empty_cell.gds \
+	  --top cube_router --cell cube_link --cell fakeram_256x128)

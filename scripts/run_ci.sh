@@ -34,6 +34,7 @@ step early-cube_link signoff run signoff/cube_link.toml --early build/flow/cube_
 step early-cube_router signoff run signoff/cube_router.toml --early build/flow/cube_router/synth.v --out build/ci/early_cube_router
 step floorplan-check make --no-print-directory floorplan-check
 step floorplan-check-fails-on-bad-input make --no-print-directory floorplan-check-bad
+step view-checks-fail-on-bad-input make --no-print-directory views-bad
 
 echo "ci: ${passed} passed, ${failed} failed"
 for name in "${failures[@]}"; do
