@@ -180,3 +180,144 @@ per-lane report. The Liberty model lumps the partition's clock path into
 each output arc and cannot reproduce it, so the chip's timing must not re-time
 the ``tx_data`` ports against ``tx_clk``. The views are written from
 constraints without ``set_driving_cell``.
+
+9 View files
+============
+
+``make views`` writes the views of both levels into ``build/views`` from
+the final databases of the partition and the top, through the same stages
+as ``make signoff``. A later stage can hand in its own databases as
+``LINK_FINAL_ODB`` and ``TOP_FINAL_ODB``, and the GDS beside each is taken
+with it. Each view is then read back once by the tool that uses it (section
+9.7), and a view that does not read back fails the target.
+
+9.1 Files
+---------
+
+The files below are written for each level, where ``NAME`` is
+``cube_link`` or ``cube_router`` and ``C`` is SS, TT or FF.
+
+=========================  ==================================================
+File                       How it is written
+=========================  ==================================================
+``NAME.gds``               the GDS that the final stage merged; at the top
+                           the SRAM cells are drawn in (section 9.6)
+``NAME.lef``               the layout's abstract, with every used layer
+                           blocked over the block, except M8 and M9 at the
+                           top (section 9.2)
+``NAME_C.lib``             the timing model of one corner, each in a session
+                           with only that corner loaded (section 9.3)
+``NAME.v``                 the gate netlist without fill, decap and tap
+                           cells and without supply connections
+``NAME.physical.v``        the gate netlist with every cell and the VDD and
+                           VSS connections
+``NAME_C.spef``            the extracted parasitics (section 9.4)
+``cube_router_MODE.sdc``   the constraints of ``func`` and ``shift`` as the
+                           timer read them (section 9.5)
+=========================  ==================================================
+
+9.2 Abstract
+------------
+
+Pins lie on the edges and layers of the Specification, section 2.2, with
+the lanes and forwarded clocks in the PHY's order. Each link's
+``rx_rst_n`` pin stands between ``rx_clk`` and rx lane 16 at both levels,
+not west of rx lane 0 as section 2.2 lists it. The partition blocks M1 to M5 over its whole outline. The top blocks M1 to M7
+over its outline of 493.776 by 164.72 um and leaves M8 and M9 to the chip,
+apart from its power straps, as listed below.
+
+=====  ==================================  =================================
+Layer  Held by the top                     Free to the chip
+=====  ==================================  =================================
+M8     16 horizontal straps, 1.6 um wide,  84% of the layer, in channels of
+       as obstructions                     17.4 um between strap pairs
+M9     23 VDD and 23 VSS vertical straps,  85% of the layer, in channels of
+       1.6 um wide, as the supply pins     17.4 um between strap pairs
+=====  ==================================  =================================
+
+The straps come in VDD and VSS pairs, 1.0 um apart, on a 21.6 um pitch. The
+chip connects its supply to the M9 pins. A chip wire on M8 or M9 must keep
+the layer's spacing to every strap, and the vias between the two layers lie
+under the M9 straps.
+
+9.3 Timing models
+-----------------
+
+Each model is written with one corner's cell libraries loaded and the
+functional constraints read without ``set_driving_cell``, because a driver
+is otherwise counted into every arc. The constraints are read after the
+parasitics with the tree marked built and clocks propagated, so the port
+budgets count from the tree's mean arrival. The top links its four
+partitions by their own models of the same corner, and its SRAMs by their
+typical views at every corner.
+
+The models leave out the exceptions that end on ports, which are the tx
+lanes' multicycle and false paths at both levels. As section 8 states, the
+tx window is given by the per-lane report and not by the models.
+
+9.4 Parasitics
+--------------
+
+Each level is extracted once with the flow's ASAP7 extraction rules, and
+the three corners' files are copies of that extraction. ASAP7 has only this
+one set of rules, so the slow corner's maximum and the fast corner's
+minimum RC that sign-off reads are the same values. The models of section
+9.3 are timed on exactly these files.
+
+A driver whose net has no load, such as an adder's unused carry output,
+has no wire and no parasitics. There are 472 such drivers in the partition
+and 216 at the top, and every net with a load is annotated.
+
+9.5 Constraints
+---------------
+
+Each mode's SDC is written by the timer after it has read the committed
+constraints on the final top with all three corners and their parasitics
+loaded. The helper that those constraints source is then resolved: each
+port budget names the clock pin of the register nearest the mean arrival
+at every corner as its ``-reference_pin``. The written file sources
+nothing and holds the port drivers and loads of the committed constraints.
+Its first line names the constraints, the database and the commit that it
+was written from.
+
+The drivers are named by cell alone (``BUFx4_ASAP7_75t_R``), so the file
+reads at any corner. Read in OpenSTA, the shift mode gives 132 warnings
+that its bounds from the partitions' link outputs start at no timing
+start point, as sign-off's own read of the committed shift constraints
+does.
+
+9.6 Layout
+----------
+
+The partition's GDS is its final stage's GDS. The top's final GDS holds the
+partition and standard cells in full but the two SRAM cells empty, because
+the kit ships no GDS for them. The view draws each SRAM cell from its LEF:
+the outline on the die layer (235/0), the pin shapes on the metal's
+drawing and pin purposes, and the pin names as labels. The obstructions are
+left out, since as solid metal they would fail the chip's density rules. A
+real memory's GDS must replace these cells at the chip. The view therefore
+differs from the signed-off GDS only inside the two SRAM cells.
+
+9.7 Read-back
+-------------
+
+The checks below run as part of ``make views``. ``make views-bad`` shows
+each of them refusing a bad input from ``tests/cases``.
+
+=====================  ===========  =========================================
+View                   Reader       Held to
+=====================  ===========  =========================================
+LEF and Liberty        OpenROAD     pin sides, layers and tx and rx order;
+                                    blocked and free layers; the same pins
+                                    in both views; an arc at every pin but
+                                    ``scan_mode``, ``scan_en``, ``scan_clk``
+netlist and SPEF       OpenSTA      linked with no unresolved cell; every
+                                    net with a load annotated, each corner
+physical netlist       OpenROAD     linked on LEF and Liberty; cells without
+                                    a Liberty view are fill, decap and tap
+SDC                    OpenSTA      read on the top netlist at SS, TT and
+                                    FF with no error or new warning, and
+                                    sourcing nothing
+GDS                    KLayout      top cell name, no empty cell, the
+                                    partition and SRAM cells placed
+=====================  ===========  =========================================
