@@ -198,6 +198,9 @@ views-bad:
 	$(call refused,missing_cell,link,CHECK_DESIGN=view_missing_cell CHECK_CORNER=TT \
 	  CHECK_LIBS="$(call CORNER_LIBS,TT)" CHECK_NETLIST=$(CASES)/view_missing_cell.v \
 	  $(VIEW_STA) $(ROOT)/scripts/check_view_netlist.tcl)
+	$(call refused,missing_master,link,CHECK_DESIGN=view_missing_cell CHECK_LEFS="$(KIT_LEFS)" \
+	  CHECK_LIBS="$(call CORNER_LIBS,TT)" CHECK_NETLIST=$(CASES)/view_missing_cell.v \
+	  $(VIEW_OR) $(ROOT)/scripts/check_view_physical.tcl)
 	$(call refused,partial_spef,spef,CHECK_DESIGN=view_small CHECK_CORNER=TT \
 	  CHECK_LIBS="$(call CORNER_LIBS,TT)" CHECK_NETLIST=$(CASES)/view_small.v CHECK_SPEF=$(CASES)/view_partial.spef \
 	  $(VIEW_STA) $(ROOT)/scripts/check_view_netlist.tcl)
