@@ -57,7 +57,7 @@ proc expected_edge {name} {
   return west
 }
 
-# Layers of each edge, as section 2.2 of the specification gives them
+# Pin layers of each edge
 if {$is_top} {
   set edge_layers {north {M5 M7} south {M5 M7} west {M4 M6}}
 } else {
@@ -65,13 +65,11 @@ if {$is_top} {
 }
 
 set signal_pins {}
-set directions {}
 set wrong 0
 foreach term [$master getMTerms] {
   set name [$term getName]
   if {[$term getSigType] in {POWER GROUND}} continue
   lappend signal_pins $name
-  dict set directions $name [$term getIoType]
   set boxes {}
   foreach pin [$term getMPins] {
     lappend boxes {*}[$pin getGeometry]

@@ -57,7 +57,6 @@ foreach library $::env(CHECK_LIBS) {
 # -----------------------------------------------------------------------------
 # Netlist
 # -----------------------------------------------------------------------------
-set sta::link_make_black_boxes 0
 if {![read_caught netlist [list read_verilog $::env(CHECK_NETLIST)]] ||
     ![read_caught link [list link_design $design]]} {
   verdict
