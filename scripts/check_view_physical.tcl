@@ -47,14 +47,34 @@ if {[catch {read_verilog $::env(CHECK_NETLIST)} message] ||
     set total [tcl::mathop::+ 0 {*}[dict values $physical]]
     pass link "$count instances, $total of them fill, decap and tap cells of [dict size $physical] kinds"
   }
-  set supplies [lmap name {VDD VSS} {
+  # Every instance must reach both supplies. The link drops the supply pins
+  # of a cell whose Liberty view has none, as the SRAMs' views have none, so
+  # those instances are only counted.
+  foreach name {VDD VSS} {
     set net [[ord::get_db_block] findNet $name]
-    expr {$net eq "NULL" ? [continue] : "$name [llength [$net getITerms]] pins"}
-  }]
-  if {[llength $supplies] < 2} {
-    miss supplies "VDD and VSS are not both connected"
-  } else {
-    pass supplies [join $supplies {, }]
+    set reached {}
+    if {$net ne "NULL"} {
+      foreach pin [$net getITerms] { dict set reached [[$pin getInst] getName] 1 }
+    }
+    set cut {}
+    set bare {}
+    foreach instance [[ord::get_db_block] getInsts] {
+      if {[dict exists $reached [$instance getName]]} continue
+      set master [[$instance getMaster] getName]
+      if {[get_lib_cells -quiet */$master] ne "" && [get_lib_pins -quiet */$master/$name] eq ""} {
+        dict incr bare $master
+      } else {
+        lappend cut [$instance getName]
+      }
+    }
+    if {[llength $cut] > 0} {
+      miss supplies "[llength $cut] instances not on $name ([lrange $cut 0 3])"
+    } else {
+      pass supplies "every instance on $name"
+    }
+    dict for {master count} $bare {
+      puts "note supplies: $count $master without $name, which its Liberty view lacks"
+    }
   }
 }
 
