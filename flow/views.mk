@@ -47,7 +47,8 @@ endef
 
 # $(1) log name, $(2) command. A failed session shows the end of its log.
 define logged
-	{ $(2); } > $(VIEW_LOGS)/$(1).log 2>&1 \
+	@echo "views: $(1)"
+	@{ $(2); } > $(VIEW_LOGS)/$(1).log 2>&1 \
 	  || { tail -15 $(VIEW_LOGS)/$(1).log; echo "views: $(1) failed, log in $(VIEW_LOGS)/$(1).log"; exit 1; }
 endef
 
