@@ -56,9 +56,9 @@ VIEW_PNR = $(PNR_CMD) -threads $(VIEW_THREADS)
 VIEW_STA = timeout 900 sta -no_splash -threads 1 -exit
 VIEW_OR  = timeout 900 openroad -no_init -no_splash -threads 1 -exit
 
-# $(1) design, $(2) database, $(3) layers left to the chip
+# $(1) design, $(2) database, $(3) layers left to the chip, $(4) libraries
 define view_layout
-	$(call logged,$(1)_layout,VIEW_DESIGN=$(1) VIEW_ODB=$(2) VIEW_FREE_LAYERS="$(3)" VIEW_DIR=$(VIEWS) \
+	$(call logged,$(1)_layout,VIEW_DESIGN=$(1) VIEW_ODB=$(2) VIEW_FREE_LAYERS="$(3)" VIEW_LIBS="$(4)" VIEW_DIR=$(VIEWS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_RCX_RULES=$(RCX_RULES) \
 	  $(VIEW_PNR) $(ROOT)/flow/scripts/views/layout.tcl)
 endef
@@ -68,6 +68,12 @@ define view_timing
 	$(call logged,$(1)_timing_$(3),PORT_DRIVERS=0 VIEW_DESIGN=$(1) VIEW_ODB=$(2) VIEW_CORNER=$(3) \
 	  VIEW_LIBS="$(4)" VIEW_SDC=$(5) VIEW_DIR=$(VIEWS) \
 	  $(VIEW_PNR) $(ROOT)/flow/scripts/views/timing.tcl)
+endef
+
+# $(1) design
+define spef_corners
+	for corner in $(VIEW_CORNERS); do cp $(VIEWS)/$(1).spef $(VIEWS)/$(1)_$$corner.spef; done
+	rm $(VIEWS)/$(1).spef
 endef
 
 # $(1) mode
@@ -94,13 +100,11 @@ $(VIEWS)/views.hash: $(LINK_FINAL_ODB) $(TOP_FINAL_ODB) FORCE
 $(VIEWS)/views.stamp: $(VIEWS)/views.hash
 	rm -f $(VIEWS)/cube_* $(VIEWS)/readback.*
 	mkdir -p $(VIEW_LOGS)
-	$(call view_layout,cube_link,$(LINK_FINAL_ODB),)
-	$(call view_layout,cube_router,$(TOP_FINAL_ODB),M8 M9)
-	for design in cube_link cube_router; do \
-	  for corner in $(VIEW_CORNERS); do cp $(VIEWS)/$$design.spef $(VIEWS)/$${design}_$$corner.spef; done; \
-	  rm $(VIEWS)/$$design.spef; \
-	done
+	$(call view_layout,cube_link,$(LINK_FINAL_ODB),,$(call LINK_VIEW_LIBS,SS))
+	$(call spef_corners,cube_link)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,cube_link,$(LINK_FINAL_ODB),$(corner),$(call LINK_VIEW_LIBS,$(corner)),$(ROOT)/constraints/cube_link_func.sdc)$(newline))
+	$(call view_layout,cube_router,$(TOP_FINAL_ODB),M8 M9,$(call TOP_VIEW_LIBS,SS))
+	$(call spef_corners,cube_router)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_timing,cube_router,$(TOP_FINAL_ODB),$(corner),$(call TOP_VIEW_LIBS,$(corner)),$(ROOT)/constraints/cube_router_func.sdc)$(newline))
 	$(foreach mode,$(VIEW_MODES),$(call view_sdc,$(mode))$(newline))
 	cp $(LINK_FINAL_GDS) $(VIEWS)/cube_link.gds

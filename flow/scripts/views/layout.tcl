@@ -5,6 +5,12 @@
 set design $::env(VIEW_DESIGN)
 set name   $::env(VIEW_DIR)/$design
 
+# The extraction needs the cell libraries: without them the same wiring was
+# cut into other pieces, and the partition's clock tree came out 6 ps faster
+# in its model than in the flow's own view.
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
