@@ -38,6 +38,7 @@ cube_router-08           top         routed, GDS  -81.5 (9)   --         +8.4 (9
 flat-01-timing           both        flat timing  -22.8 (10)  --         -15.7 (10)  --        --   144,109  --
 cube_link-07-launch      cube_link   routed, GDS  -12.5 (5)   -263       -12.1 (5)   0         0    --       --
 cube_router-09-closure   top         routed, GDS  -81.5 (8)   --         met (8)     --        0    154,536  --
+views-01                 both        views        --          --         --          --        --   --       --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
