@@ -273,7 +273,7 @@ and 216 at the top, and every net with a load is annotated.
 
 Each mode's SDC is written by the timer after it has read the committed
 constraints on the final top with all three corners and their parasitics
-loaded. The helper that those constraints source is then resolved: each
+loaded. The procedures that those constraints source are then resolved: each
 port budget names the clock pin of the register nearest the mean arrival
 at every corner as its ``-reference_pin``. The written file sources
 nothing and holds the port drivers and loads of the committed constraints.

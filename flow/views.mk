@@ -209,8 +209,8 @@ views-bad:
 	$(call refused,partial_spef,spef,CHECK_DESIGN=view_small CHECK_CORNER=TT \
 	  CHECK_LIBS="$(call CORNER_LIBS,TT)" CHECK_NETLIST=$(CASES)/view_small.v CHECK_SPEF=$(CASES)/view_partial.spef \
 	  $(VIEW_STA) $(ROOT)/scripts/check_view_netlist.tcl)
-	$(call refused,helper_sdc,sdc,CHECK_DESIGN=view_small CHECK_CORNER=TT \
-	  CHECK_LIBS="$(call CORNER_LIBS,TT)" CHECK_NETLIST=$(CASES)/view_small.v CHECK_SDC=$(CASES)/view_helper.sdc \
+	$(call refused,sourced_sdc,sdc,CHECK_DESIGN=view_small CHECK_CORNER=TT \
+	  CHECK_LIBS="$(call CORNER_LIBS,TT)" CHECK_NETLIST=$(CASES)/view_small.v CHECK_SDC=$(CASES)/view_sourced.sdc \
 	  $(VIEW_STA) $(ROOT)/scripts/check_view_netlist.tcl)
 	$(call refused,empty_cell,gds,$(PYTHON_EXE) $(ROOT)/scripts/check_view_gds.py $(BAD_VIEWS)/empty_cell.gds \
 	  --top cube_router --cell cube_link --cell fakeram_256x128)

@@ -133,7 +133,8 @@ if {[info exists ::env(CHECK_SPEF)]} {
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
-# The written SDC must stand alone: no file sourced, no helper called.
+# The written SDC must stand alone, sourcing no file and calling no
+# procedure of the sign-off constraints.
 if {[info exists ::env(CHECK_SDC)]} {
   set file [open $::env(CHECK_SDC)]
   set text [read $file]

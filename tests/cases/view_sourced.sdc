@@ -1,9 +1,9 @@
 # =============================================================================
-# view_helper.sdc : constraints that still lean on the sign-off helper
+# view_sourced.sdc : constraints that still source the port budget procs
 # =============================================================================
 create_clock -name clk -period 1000 [get_ports clk]
 
-source sdc_helper.tcl
+source clock_arrival.tcl
 
 set_input_delay -clock clk 100 [get_ports a]
 set_output_delay -clock clk 100 [get_ports y_missing]
