@@ -6,20 +6,20 @@ Views 01: hand-off views of both levels from a clean clone
 ==============
 
 ``make THREADS=3 views`` was run once in a fresh clone of the ``views``
-branch at commit b96b680, with a new empty build folder, an empty ``HOME``
+branch at commit b8719bf, with a new empty build folder, an empty ``HOME``
 and ``FLOW_HOME`` unset, so the installed flow was taken by default. It
 built both levels from the RTL and wrote and read back every view.
 ``make views-bad`` was run in the same clone afterwards.
 
-The whole target took 7 min 19 s of wall time at 3 threads, as below.
+The whole target took 7 min 18 s of wall time at 3 threads, as below.
 
 ===================================  =========
 Step                                 Time
 ===================================  =========
-synthesis, partition to its views    2 min 19 s
-top, floorplan to merged GDS         2 min 13 s
-views of both levels                 35 s
-read-back of every view              2 min 12 s
+synthesis, partition to its views    2 min 9 s
+top, floorplan to merged GDS         2 min 15 s
+views of both levels                 37 s
+read-back of every view              2 min 17 s
 ===================================  =========
 
 2 Views
@@ -30,7 +30,7 @@ line that names its source, as the func mode's does below.
 
 ::
 
-  # cube_router func mode, written by the timer from constraints/cube_router_func.sdc on build/flow/cube_router/final.odb at commit b96b680
+  # cube_router func mode, written by the timer from constraints/cube_router_func.sdc on build/flow/cube_router/final.odb at commit b8719bf
 
 ============================  ==========  ==========================================
 File                          Size (MB)   Contents
