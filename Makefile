@@ -238,3 +238,8 @@ launch-study:
 	  --sdc $(ROOT)/constraints/cube_link_func.sdc \
 	  --libs-ss $(call SLVT_CORNER_LIBS,SS) --libs-tt $(call SLVT_CORNER_LIBS,TT) \
 	  --libs-ff $(call SLVT_CORNER_LIBS,FF)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+include $(ROOT)/flow/views.mk

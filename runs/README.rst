@@ -40,6 +40,7 @@ cube_link-07-launch      cube_link   routed, GDS  -12.5 (5)   -263       -12.1 (
 cube_router-09-closure   top         routed, GDS  -81.5 (8)   --         met (8)     --        0    154,536  --
 census-01-classes        both        routed       --          --         --          --        --   154,632  --
 cube_link-08-launch      cube_link   ideal lanes  -2.4 (11)   --         --          --        --   --       --
+views-01                 both        views        --          --         --          --        --   --       --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
