@@ -8,9 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# The tx window is set by the fixed launch cluster, which no repair may
-# change, so the repairs leave it out. Sign-off still judges it.
-set_false_path -to [get_ports tx_data*]
+# The repair also sizes the launch flops' next-state gates, the second load
+# on each flop's output, and so moves the tx window. Left in, the window's
+# setup came out 4 ps better at SS and 2.5 ps at TT (run cube_link-09), so
+# the repair keeps the tx ports, unlike the top's.
 
 # Cells at the pins are held again
 foreach inst [[ord::get_db_block] getInsts] {
@@ -47,7 +48,6 @@ delete_clock $scan_clock
 unset_case_analysis [get_ports {core_clk rx_clk}]
 read_sdc $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
-set_false_path -to [get_ports tx_data*]   ;# as above
 
 detailed_placement
 check_placement -verbose
