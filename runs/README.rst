@@ -41,6 +41,8 @@ cube_router-09-closure   top         routed, GDS  -81.5 (8)   --         met (8)
 census-01-classes        both        routed       --          --         --          --        --   154,632  --
 cube_link-08-launch      cube_link   ideal lanes  -2.4 (11)   --         --          --        --   --       --
 views-01                 both        views        --          --         --          --        --   --       --
+eco-01-correlation       both        routed, ECO  --          --         --          --        0    141,010  --
+cube_link-09-compact     cube_link   routed, GDS  -6.1 (12)   --         -16.2 (12)  --        0    25,011   --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -62,3 +64,5 @@ cube_router-07 and cube_link-06. Only the tx window fails, and the core
 register paths have +23.1 ps.
 (11) The tx window of the best ideal lanes at SS, timed alone without a
 layout (record cube_link-08-launch-study).
+(12) Sign-off's slack on the routed partition before its ECO, tx window
+only; -2.1 / -3.2 ps at TT and -1.3 ps setup at FF.
