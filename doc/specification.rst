@@ -732,7 +732,10 @@ Run                    Content
                        cube's flits starting on each of the four UIs, with
                        the trained slips read back each time
 ``+test=ppm``          sustained traffic with each ``rx_clk`` at +100 and
-                       -100 ppm against ``core_clk``
+                       -100 ppm against ``core_clk``; a burst of one-flit
+                       responses on link 0 while its ``rx_clk`` edges pass
+                       those of ``core_clk``, where two flits reach the
+                       receive FIFO's reader one cycle apart
 ``+test=contention``   both host ports to one link in one cycle, two links
                        answering one host port, each tag pool empty in turn,
                        a replay beside new requests

@@ -1104,8 +1104,24 @@ module cube_router_tb;
       push(i % 2, request_read(i % 2, cube_for_link(i % 4)));
   endtask
 
-  // Receive clocks 100 ppm fast and slow
+  // Receive clocks 100 ppm fast and slow. Near cycle PPM_SLIP_CYCLE the
+  // rising edges of link 0's rx_clk pass those of core_clk, so two flits
+  // written there reach the FIFO's reader one cycle apart instead of two. A
+  // burst of one-flit write responses is sent across that point, and the
+  // counters at the end show any flit lost after one of them.
+  localparam int PPM_SLIP_CYCLE = 1500;
+
   task automatic run_ppm();
+    // write responses across the slip
+    cube_hold[0] = 1;
+    for (int i = 0; i < 64; i++)
+      push(i % 2, request_write(i % 2, cube_for_link(0)));
+    while (core_cycle < PPM_SLIP_CYCLE - 50)
+      cycles(10);
+    cube_hold[0] = 0;
+    drain(3000);
+
+    // random traffic
     ready_mode[0] = READY_RANDOM;
     ready_mode[1] = READY_RANDOM;
     traffic(1, 50, 10, 4'b1111, 4'b1111);
@@ -1250,6 +1266,7 @@ module cube_router_tb;
   // ===========================================================================
   int  seed;
   real period;
+  real slip_phase;
   int  run_limit;
 
   initial begin
@@ -1290,6 +1307,10 @@ module cube_router_tb;
       lane_skew[k][random_range(16, 31)] = 3;
     end
     if (test_name == "ppm") begin
+      // A clock 100 ppm fast moves 1e-4 of a period a cycle against core_clk,
+      // and its first rising edge comes a quarter period after the start.
+      slip_phase = real'(PPM_SLIP_CYCLE) * 1.0e-4 + 0.75;
+      link_offset[0] = (slip_phase - $floor(slip_phase)) * core_period;
       link_ppm[0] = 100.0;
       link_ppm[1] = -100.0;
       link_ppm[2] = -100.0;
