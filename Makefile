@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-.PHONY: test ci bench mutants early floorplan-check floorplan-check-bad equiv-link
+.PHONY: test ci bench mutants prove-read-flag early floorplan-check floorplan-check-bad equiv-link
 
 test: ci
 
@@ -28,6 +28,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run signoff/cube_router.toml --only mutants --out build/signoff_mutants
+
+# Mutant 17 of the partition's draw, proved equal to tx_link
+prove-read-flag:
+	bash $(ROOT)/scripts/prove_read_flag.sh $(ROOT)/build/formal/read_flag
 
 # -----------------------------------------------------------------------------
 # Constraints before routing
