@@ -5,13 +5,14 @@ Bench 02: survivors of the partition's mutant draw
 1 What was run
 ==============
 
-The partition's last draw, in the main build folder, left mutants 6, 15
-and 17 of the ``all`` draw and 100 and 108 of the control draw alive. Each was studied
-against its RTL and the documents, and single mutants were run on a copy of
-the draw's mutated netlist with the bench of the branch. After the changes,
-sign-off's mutant draw of the partition and the top's lock, design, bench
-and coverage checks were run at commit 7e3f670, whose bench is that of
-commit f3f8e30, and then the top's mutant draw. Every run used three cores.
+The partition's last draw, in the main build folder, left mutants 6, 15 and
+17 of the ``all`` draw and 100 and 108 of the control draw alive. Each was
+studied against its RTL and the documents, and single mutants were run on a
+copy of the draw's mutated netlist with the bench of the branch. After the
+changes, sign-off's mutant draw of the partition was run at commit 9f1261b,
+and the top's lock, design, bench and coverage checks and then its mutant
+draw at commit 7e3f670. Both commits hold the bench of commit f3f8e30. Every
+run used three cores, one after another.
 
 2 Cause and fix
 ===============
