@@ -154,13 +154,21 @@ FLAT_THREADS  ?= 2
 FLAT_NETLISTS := $(SIGNOFF_LINK)/layout/final.v $(SIGNOFF_TOP)/layout/final.v
 FLAT_SPEF      = - $(SIGNOFF_TOP)/parasitics/$(1).spef \
                  $(foreach link,0 1 2 3,u_link$(link) $(SIGNOFF_LINK)/parasitics/$(1).spef)
-FLAT_SDC      := $(ROOT)/constraints/cube_router_func.sdc $(ROOT)/constraints/cube_router_flat.sdc
-FLAT_CORNERS  := SS FF
+FLAT_MODES    := func shift
+FLAT_CORNERS  := SS TT FF
+FLAT_SDC_func  := $(ROOT)/constraints/cube_router_func.sdc $(ROOT)/constraints/cube_router_flat.sdc
+FLAT_SDC_shift := $(ROOT)/constraints/cube_router_shift.sdc $(ROOT)/constraints/cube_router_flat_shift.sdc
+FLAT_SDC       := $(FLAT_SDC_func)
+FLAT_GROUPS_func  := core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk0 tx_clk1 tx_clk2 tx_clk3 cfg_clk {path delay}
+FLAT_GROUPS_shift := scan_clk asynchronous
+CLOCK_CORNERS := SS FF
 STA_RUN       := sta -no_splash -threads $(FLAT_THREADS) -exit
 
 # Every corner runs before the verdict, so that a miss at SS still leaves the
-# FF report written.
-every_corner = status=0; $(foreach corner,$(FLAT_CORNERS),$(call $(1),$(corner)) || status=1;) exit $$status
+# later reports written.
+every_corner = status=0; $(foreach corner,$(2),$(call $(1),$(corner)) || status=1;) exit $$status
+every_mode   = status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+                 $(call $(1),$(mode),$(corner)) || status=1;)) exit $$status
 
 lanes_top = LANE_CORNER=$(1) LANE_LIBS="$(call CORNER_LIBS,$(1))" LANE_NETLISTS="$(FLAT_NETLISTS)" \
   LANE_TOP=cube_router LANE_LINKS="0 1 2 3" LANE_SPEF="$(call FLAT_SPEF,$(1))" LANE_SDC="$(FLAT_SDC)" \
@@ -168,20 +176,22 @@ lanes_top = LANE_CORNER=$(1) LANE_LIBS="$(call CORNER_LIBS,$(1))" LANE_NETLISTS=
 
 flat_env = FLAT_CORNER=$(1) FLAT_LIBS="$(call CORNER_LIBS,$(1))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
   FLAT_TOP=cube_router FLAT_SPEF="$(call FLAT_SPEF,$(1))" FLAT_SDC="$(FLAT_SDC)"
-flat = $(flat_env) FLAT_REPORT=$(CHECK_DIR)/flat_$(1).rpt $(STA_RUN) $(ROOT)/scripts/flat_timing.tcl
+flat = $(call flat_env,$(2)) FLAT_SDC="$(FLAT_SDC_$(1))" FLAT_MODE=$(1) FLAT_GROUPS="$(FLAT_GROUPS_$(1))" \
+  FLAT_REPORT=$(CHECK_DIR)/flat_$(1)_$(2).rpt $(STA_RUN) $(ROOT)/scripts/flat_timing.tcl
 clocks = $(flat_env) FLAT_REPORT=$(CHECK_DIR)/clocks_$(1).rpt $(STA_RUN) $(ROOT)/scripts/clock_tree.tcl
 
 check-lanes-top:
 	mkdir -p $(CHECK_DIR)
-	$(call every_corner,lanes_top)
+	$(call every_corner,lanes_top,$(FLAT_CORNERS))
 
+# Every mode and corner runs before the verdict.
 check-flat:
 	mkdir -p $(CHECK_DIR)
-	$(call every_corner,flat)
+	$(call every_mode,flat)
 
 check-clocks:
 	mkdir -p $(CHECK_DIR)
-	$(call every_corner,clocks)
+	$(call every_corner,clocks,$(CLOCK_CORNERS))
 
 # The top's lane report and flat timing must fail on two links whose second
 # lane leaves late.
