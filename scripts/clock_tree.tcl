@@ -121,6 +121,67 @@ foreach name [dict keys $clocks] {
   dict set derated $name [measure [get_clocks $name]]
 }
 
+# -----------------------------------------------------------------------------
+# Skew between launch and capture registers
+# -----------------------------------------------------------------------------
+# report_clock_skew adds the uncertainty into its figure, and for hold it
+# takes the reconvergence credit off the skew instead of giving it (a flop
+# that feeds itself shows twice its credit). The judged figure is therefore
+# rebuilt from its lines as the latency difference less the credit. Its
+# -clocks option fails in this timer, so every clock is reported at once.
+proc pair_skews {side} {
+  sta::redirect_string_begin
+  report_clock_skew -$side -digits 3
+  set text [sta::redirect_string_end]
+  set found {}
+  set starts [lmap block [regexp -all -inline -indices {Clock \S+} $text] { lindex $block 0 }]
+  foreach first $starts next [concat [lrange $starts 1 end] [string length $text]] {
+    set chunk [string range $text $first [expr {$next - 1}]]
+    regexp {^Clock (\S+)} $chunk -> clock
+    if {[regexp {No launch/capture paths} $chunk]} {
+      dict set found $clock ""
+      continue
+    }
+    set number {(-?[0-9.]+)}
+    if {![regexp "$number source latency (\\S+) \\S+\\s+$number target latency (\\S+) \\S+\\s+$number clock uncertainty\\s+$number CRPR\\s+-+\\s+$number $side skew" \
+            $chunk -> source source_pin target target_pin uncertainty credit reported]} {
+      fail "report_clock_skew -$side for $clock is not understood: [string range $chunk 0 200]"
+    }
+    if {abs($source + $target + $uncertainty + $credit - $reported) > 0.01} {
+      fail "report_clock_skew -$side for $clock does not add up"
+    }
+    set judged [expr {max(abs($source + $target) - abs($credit), 0.0)}]
+    dict set found $clock [list $source_pin $target_pin $source [expr {-$target}] $uncertainty \
+      [expr {abs($credit)}] $reported $judged]
+  }
+  return $found
+}
+
+proc is_gate {pin} {
+  set cell [get_cells -quiet [file dirname $pin]]
+  expr {$cell ne "" && [string match ICG* [get_property $cell ref_name]]}
+}
+
+set pair_rows {}
+foreach side {setup hold} {
+  set skews [pair_skews $side]
+  dict for {name limit} $clocks {
+    set skew_limit [lindex $limit 1]
+    if {![dict exists $skews $name] || [dict get $skews $name] eq ""} {
+      lappend misses "$name has no $side launch and capture pair in report_clock_skew"
+      continue
+    }
+    lassign [dict get $skews $name] source_pin target_pin source target uncertainty credit reported judged
+    set note [expr {[is_gate $target_pin] || [is_gate $source_pin] ? "clock gate" : ""}]
+    lappend pair_rows [list $name $side $source $target $credit $uncertainty $reported $judged $skew_limit \
+      $source_pin $target_pin $note]
+    if {$judged > $skew_limit} {
+      lappend misses [format "%s %s skew %.1f ps with derates over %d ps, %s to %s" \
+        $name $side $judged $skew_limit $source_pin $target_pin]
+    }
+  }
+}
+
 # Insertion and skew are judged on the tree's own delays, without derates.
 unset_timing_derate
 find_timing_paths -path_delay max -group_path_count 1
@@ -166,6 +227,18 @@ dict for {name limit} $clocks {
   if {$skew > $skew_limit} {
     lappend misses [format "%s skew %.1f ps over %d ps" $name $skew $skew_limit]
   }
+}
+puts $out ""
+puts $out "Skew between launch and capture registers, with the constraints' derates and"
+puts $out "reconvergence credit (ps). Judged is the latency difference less the credit,"
+puts $out "without the uncertainty. Timer is the figure that report_clock_skew prints."
+set row "%-9s %-6s %8s %8s %7s %6s %8s %8s %6s  %s"
+puts $out [format $row clock check source target credit unc timer judged limit note]
+foreach entry $pair_rows {
+  lassign $entry name side source target credit uncertainty reported judged skew_limit source_pin target_pin note
+  puts $out [format $row $name $side [format %.1f $source] [format %.1f $target] [format %.1f $credit] \
+    [format %.1f $uncertainty] [format %.1f $reported] [format %.1f $judged] $skew_limit $note]
+  puts $out "          $source_pin to $target_pin"
 }
 close $out
 
