@@ -171,7 +171,7 @@ every_mode   = status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CO
                  $(call $(1),$(mode),$(corner)) || status=1;)) exit $$status
 
 lanes_top = LANE_CORNER=$(1) LANE_LIBS="$(call CORNER_LIBS,$(1))" LANE_NETLISTS="$(FLAT_NETLISTS)" \
-  LANE_TOP=cube_router LANE_LINKS="0 1 2 3" LANE_SPEF="$(call FLAT_SPEF,$(1))" LANE_SDC="$(FLAT_SDC)" \
+  LANE_TOP=cube_router LANE_LINKS="0 1 2 3" LANE_COUNT=32 LANE_SPEF="$(call FLAT_SPEF,$(1))" LANE_SDC="$(FLAT_SDC)" \
   LANE_REPORT=$(CHECK_DIR)/lanes_top_$(1).rpt $(STA_RUN) $(ROOT)/scripts/lane_report.tcl
 
 flat_env = FLAT_CORNER=$(1) FLAT_LIBS="$(call CORNER_LIBS,$(1))" FLAT_NETLISTS="$(FLAT_NETLISTS)" \
@@ -183,6 +183,16 @@ clocks = $(flat_env) FLAT_REPORT=$(CHECK_DIR)/clocks_$(1).rpt $(STA_RUN) $(ROOT)
 check-lanes-top:
 	mkdir -p $(CHECK_DIR)
 	$(call every_corner,lanes_top,$(FLAT_CORNERS))
+
+# The lane tables are written even when lanes miss, and the target then
+# fails on the misses.
+.PHONY: lane-report
+lane-report:
+	mkdir -p $(CHECK_DIR)
+	status=0; $(MAKE) --no-print-directory check-lanes-top || status=1; \
+	python3 $(ROOT)/scripts/lane_table.py --run $(SIGNOFF_TOP) --commit $$(git -C $(ROOT) rev-parse --short HEAD) \
+	  $(foreach corner,$(FLAT_CORNERS),--report $(corner) $(CHECK_DIR)/lanes_top_$(corner).rpt) \
+	  --out $(ROOT)/doc/lane_report.rst || exit 1; exit $$status
 
 # Every mode and corner runs before the verdict.
 check-flat:
@@ -200,6 +210,8 @@ LATE_TOP_SDC      := $(ROOT)/tests/cases/lane_late_tx_top.sdc
 
 check-lanes-top-bad:
 	mkdir -p $(CHECK_DIR)
+	! python3 $(ROOT)/scripts/lane_table.py --run tests/cases --commit none --links 2 --lanes 2 \
+	  --report FF $(ROOT)/tests/cases/lanes_short.rpt --out $(CHECK_DIR)/lane_report_bad.rst
 	! LANE_CORNER=FF LANE_LIBS="$(call CORNER_LIBS,FF)" LANE_NETLISTS="$(LATE_TOP_NETLISTS)" \
 	  LANE_TOP=lane_late_tx_top LANE_LINKS="0 1" LANE_SDC=$(LATE_TOP_SDC) \
 	  LANE_REPORT=$(CHECK_DIR)/lanes_top_bad.rpt $(STA_RUN) $(ROOT)/scripts/lane_report.tcl

@@ -94,30 +94,53 @@ proc pin_skew {end} {
 # -----------------------------------------------------------------------------
 # Transmit lanes
 # -----------------------------------------------------------------------------
+# Every link must bring all its lanes, so a lane lost from the netlist or
+# the constraints fails rather than leaving a short table.
+set lane_count [expr {[info exists ::env(LANE_COUNT)] ? $::env(LANE_COUNT) : ""}]
+
+proc lane_ports {pattern link} {
+  set ports [lsort -dictionary [lmap pin [get_ports -quiet $pattern] { get_full_name $pin }]]
+  if {$::lane_count ne "" && [llength $ports] != $::lane_count} {
+    lappend ::misses "link '$link' has [llength $ports] $pattern lanes, not $::lane_count"
+  }
+  return $ports
+}
+
+proc lane_index {port} {
+  regexp {\[([0-9]+)\]$} $port -> index
+  return $index
+}
+
 set out [open $::env(LANE_REPORT) w]
 set misses {}
+set tx_row "%-4s %-4s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s"
 
-puts $out "Transmit lanes at $corner: data minus tx_clk at the pins (ps), worst slack (ps)"
-puts $out [format "%-18s %9s %9s %9s %9s %9s %9s" \
-  lane rise_late rise_early fall_late fall_early setup hold]
+puts $out "Transmit lanes at $corner: data minus tx_clk at the pins and slack against the window (ps)"
+puts $out [format $tx_row link lane rise_late rise_early rise_setup rise_hold \
+  fall_late fall_early fall_setup fall_hold setup hold]
 foreach link $links {
-  foreach port [lsort -dictionary [lmap pin [get_ports "tx_data$link\[*\]"] { get_full_name $pin }]] {
-    set row   [list $port]
+  foreach port [lane_ports "tx_data$link\[*\]" $link] {
+    set row   [list [expr {$link eq "" ? 0 : $link}] [lane_index $port]]
     set setup {}
     set hold  {}
     foreach edge {rise fall} {
+      set skews  {}
+      set slacks {}
       foreach {side kind} {max setup min hold} {
         set end [worst_end -${edge}_from [get_clocks core_clk] -to [get_ports $port] -path_delay $side]
         if {$end eq "" || ![$end is_output_delay]} {
           lappend misses "$port $edge $kind: no timed path"
-          lappend row -
+          lappend skews -
+          lappend slacks -
           continue
         }
-        lappend row [format %.1f [pin_skew $end]]
+        lappend skews [format %.1f [pin_skew $end]]
+        lappend slacks [format %.1f [ps [$end slack]]]
         lappend $kind [ps [$end slack]]
       }
+      lappend row {*}$skews {*}$slacks
     }
-    if {[llength $setup] && [llength $hold]} {
+    if {[llength $setup] == 2 && [llength $hold] == 2} {
       set setup [tcl::mathfunc::min {*}$setup]
       set hold  [tcl::mathfunc::min {*}$hold]
       if {$setup < 0} { lappend misses [format "%s setup %.1f ps" $port $setup] }
@@ -126,31 +149,37 @@ foreach link $links {
     } else {
       lappend row - -
     }
-    puts $out [format "%-18s %9s %9s %9s %9s %9s %9s" {*}$row]
+    puts $out [format $tx_row {*}$row]
   }
 }
 
 # -----------------------------------------------------------------------------
 # Receive lanes
 # -----------------------------------------------------------------------------
+# The edge is that of the capture flop, so each lane shows its rising and
+# its falling capture apart.
+set rx_row "%-4s %-4s %9s %9s %9s %9s"
 puts $out ""
-puts $out "Receive lanes at $corner: worst slack to the capture flops (ps)"
-puts $out [format "%-18s %9s %9s" lane setup hold]
+puts $out "Receive lanes at $corner: slack to the capture flops on each rx_clk edge (ps)"
+puts $out [format $rx_row link lane rise_setup rise_hold fall_setup fall_hold]
 foreach link $links {
-  foreach port [lsort -dictionary [lmap pin [get_ports "rx_data$link\[*\]"] { get_full_name $pin }]] {
-    set row [list $port]
-    foreach {side kind} {max setup min hold} {
-      set end [worst_end -from [get_ports $port] -path_delay $side]
-      if {$end eq "" || ![$end is_check]} {
-        lappend misses "$port $kind: no timed path"
-        lappend row -
-        continue
+  set rx_clock [get_clocks -quiet rx_clk[expr {$link eq "" ? "" : $link}]]
+  foreach port [lane_ports "rx_data$link\[*\]" $link] {
+    set row [list [expr {$link eq "" ? 0 : $link}] [lane_index $port]]
+    foreach edge {rise fall} {
+      foreach {side kind} {max setup min hold} {
+        set end [worst_end -from [get_ports $port] -${edge}_to $rx_clock -path_delay $side]
+        if {$end eq "" || ![$end is_check]} {
+          lappend misses "$port $edge $kind: no timed path"
+          lappend row -
+          continue
+        }
+        set slack [ps [$end slack]]
+        if {$slack < 0} { lappend misses [format "%s %s %s %.1f ps" $port $edge $kind $slack] }
+        lappend row [format %.1f $slack]
       }
-      set slack [ps [$end slack]]
-      if {$slack < 0} { lappend misses [format "%s %s %.1f ps" $port $kind $slack] }
-      lappend row [format %.1f $slack]
     }
-    puts $out [format "%-18s %9s %9s" {*}$row]
+    puts $out [format $rx_row {*}$row]
   }
 }
 close $out
