@@ -75,10 +75,14 @@ foreach group [sta::path_group_names] {
 }
 
 # A group that the mode must time and that has no paths is a miss, because
-# a clock that lost its tree or its constraints drops out of the table.
+# a clock that lost its tree or its constraints drops out of the table. The
+# path delay group holds only maximum delays.
 set expected [expr {[info exists ::env(FLAT_GROUPS)] ? $::env(FLAT_GROUPS) : ""}]
 foreach group $expected {
   foreach side {max min} {
+    if {$side eq "min" && $group eq "path delay"} {
+      continue
+    }
     if {![dict exists $seen $group $side]} {
       lappend misses "$group has no $side paths"
     }
