@@ -167,7 +167,7 @@ netlist                the final Verilog netlist of both levels
 SPEF                   the extracted parasitics
 SDC                    the constraints of the ``func`` and ``shift`` modes
 per-lane report        tx skew and rx setup and hold margin of all 128 lanes
-                       at SS and FF, from flat timing
+                       at SS, TT and FF, from flat timing (doc/lane_report.rst)
 =====================  ======================================================
 
 The chip connects power to the block's M9 straps. The static drop inside the
