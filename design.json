@@ -61,6 +61,7 @@
       "+test=errors",
       "+test=resets",
       "+test=rxresets",
+      "+test=rxtrain",
       "+test=registers",
       "+test=ppm",
       "+test=contention"

@@ -54,6 +54,7 @@
       "+test=errors",
       "+test=resets",
       "+test=rxresets",
+      "+test=rxtrain",
       "+test=registers",
       "+test=ppm",
       "+test=contention"

@@ -798,6 +798,12 @@ Run                    Content
 ``+test=rxresets``     each receive reset alone in traffic, released in
                        every UI of a flit and in both ``rx_clk`` phases, with
                        a request to that link in the first cycle after it
+``+test=rxtrain``      link 0 retrained on its stored slips, with
+                       ``rx_rst_n0`` falling so that the last UI of the
+                       cube's ninth training pair reaches the capture flops
+                       at the fourth ``rx_clk`` edge after the pin; the
+                       router must keep its training pattern until the
+                       release, in two passes one ``core_clk`` cycle apart
 ``+test=registers``    every register's reset value and access, routes,
                        RETRAIN, SLIP_MANUAL and slip writes, TOKEN_POOL,
                        write-one-to-clear, unmapped addresses, a register

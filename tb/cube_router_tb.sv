@@ -906,6 +906,113 @@ module cube_router_tb;
     cycles(300);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Receive reset as training ends
+  // ---------------------------------------------------------------------------
+  // While the watch is on, every UI on link 0's tx lanes must be all zeros or
+  // all ones, as in the training pattern. A NULL flit has neither in UI 0.
+  bit     pattern_watch;
+  longint pattern_breaks;
+
+  task automatic pattern_sample();
+    bit [31:0] ui;
+    #(core_period / 4.0);
+    ui = tx_data[0];
+    if (pattern_watch && ui !== '0 && ui !== '1) begin
+      if (pattern_breaks == 0)
+        fail($sformatf("link 0: router leaves its training pattern (tx UI %h) while its receiver is held in receive reset",
+                       ui));
+      pattern_breaks++;
+    end
+  endtask
+
+  always @(posedge tx_clk[0])
+    pattern_sample();
+
+  always @(negedge tx_clk[0])
+    pattern_sample();
+
+  // Link 0 restarts on its stored slips, and rx_rst_n0 falls so that the last
+  // UI of the cube's ninth training pair on the latest lane comes at the
+  // fourth rising rx_clk edge after the pin. The capture flops take it at that
+  // edge, and the deskew logic behind them is held in reset from the fifth, so
+  // the receiver cannot train before the release and the router must keep
+  // sending its pattern. The second pass starts the cube's flits two UIs
+  // later, which moves the pattern by one core_clk cycle.
+  task automatic run_rxtrain();
+    bit [31:0] slips [2];
+    int        skew_max;
+    int        edges;
+    realtime   unit_interval;
+    realtime   pattern_start;
+    realtime   last_ui;
+    realtime   fourth_edge;
+
+    skew_max = 0;
+    for (int l = 0; l < 32; l++)
+      if (lane_skew[0][l] > skew_max)
+        skew_max = lane_skew[0][l];
+    slips[0] = '0;
+    slips[1] = '0;
+    for (int l = 0; l < 32; l++)
+      slips[l / 16][2 * (l % 16) +: 2] = 2'(skew_max - lane_skew[0][l]);
+    csr_write_word(link_register(0, LINK_SLIP0), slips[0]);
+    csr_write_word(link_register(0, LINK_SLIP1), slips[1]);
+    unit_interval = core_period / 2.0;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      int restarts;
+      restarts = cube_restarts[0];
+      flit_phase_next[0] = 2 * pass;
+      cube_errors_allowed[0] = 1;
+      cube_restart_allowed[0] = 1;
+      pattern_breaks = 0;
+      note($sformatf("link 0 retrains on stored slips, receive reset at the ninth pair, pass %0d", pass));
+      // The cube trains on the router's pattern before the write's csr_ack
+      // comes, so the pin is driven beside the access.
+      fork
+        csr_write_word(link_register(0, LINK_CTRL), 32'h3);
+        begin
+          wait (cube_state[0] == CUBE_SILENT);
+          wait (cube_state[0] == CUBE_TRAINING);
+          wait (cube_ts_pairs[0] == 1);
+          pattern_start = $realtime;
+          pattern_watch = 1;
+
+          // Nine pairs of 8 UIs, the latest lane skew_max UIs behind the others
+          last_ui = pattern_start + (72.0 - 1.0 + skew_max + 0.5) * unit_interval;
+          #(last_ui - 3.1 * core_period - $realtime);
+          rx_rst_n[0] = 1'b0;
+          edges = 0;
+          while (edges < 4) begin
+            @(posedge rx_clk[0]);
+            edges++;
+          end
+          fourth_edge = $realtime;
+          if (fourth_edge < last_ui - 0.001 || fourth_edge > last_ui + 0.001)
+            fail($sformatf("link 0: fourth rx_clk edge after the pin at %0.3f ns, last training UI at %0.3f ns",
+                           fourth_edge, last_ui));
+
+          #((RX_RESET_CYCLES + 8) * core_period);
+          rx_rst_n[0] = 1'b1;
+          pattern_watch = 0;
+        end
+      join
+      if (pattern_breaks > 0)
+        note($sformatf("link 0: %0d UIs off the training pattern", pattern_breaks));
+
+      wait_links_up(2000);
+      settle(50);
+      if (cube_restarts[0] == restarts)
+        fail("RETRAIN did not restart link 0");
+    end
+
+    csr_write_word(link_register(0, LINK_CTRL), 32'h0);
+    for (int i = 0; i < 8; i++)
+      push(i % 2, request_read(i % 2, cube_for_link(0)));
+    cycles(300);
+  endtask
+
   // Registers: routes, an unmapped cube, token pools, slips and counters
   task automatic run_registers();
     bit [31:0] data;
@@ -1306,6 +1413,15 @@ module cube_router_tb;
       lane_skew[k][random_range(0, 15)] = 0;
       lane_skew[k][random_range(16, 31)] = 3;
     end
+    // rx_clk rises 0.3 cycles ahead of core_clk, where a receive reset carried
+    // through core_clk would reach the lanes' logic a cycle late. With flits
+    // on even UIs the last UI of a pair on a lane 3 UIs late is on a rising
+    // rx_clk edge.
+    if (test_name == "rxtrain") begin
+      link_offset[0] = 0.45 * core_period;
+      flit_phase[0] = 0;
+      flit_phase_next[0] = 0;
+    end
     if (test_name == "ppm") begin
       // A clock 100 ppm fast moves 1e-4 of a period a cycle against core_clk,
       // and its first rising edge comes a quarter period after the start.
@@ -1352,6 +1468,7 @@ module cube_router_tb;
       "errors":     run_errors();
       "resets":     run_resets();
       "rxresets":   run_rxresets();
+      "rxtrain":    run_rxtrain();
       "registers":  run_registers();
       "ppm":        run_ppm();
       "contention": run_contention();
