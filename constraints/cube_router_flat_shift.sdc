@@ -17,6 +17,43 @@
 unset_case_analysis [get_ports scan_en]
 
 # =============================================================================
+# Scan flops (scan_clk)
+# =============================================================================
+# While scan_en is 1 every scan flop takes SI, so no D input captures in
+# shift. With the constant taken off above, the timer would time the D
+# inputs as well, among them the crossings between levels and clock trees,
+# so they are cut here. The plain flops of the tx launch cluster still
+# capture D in shift and keep their checks.
+set scan_data {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend scan_data [get_pins [get_full_name $cell]/D]
+}
+set_false_path -to $scan_data
+
+# =============================================================================
+# SRAM inputs (scan_clk)
+# =============================================================================
+# scan_en also opens the SRAMs' clock gates, so the macros are written with
+# whatever the chains hold while they shift. Their contents are never read
+# back into a chain, since every D input is cut above, so the macros' input
+# checks in shift guard nothing and are cut too.
+set macro_inputs {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        lappend macro_inputs $pin
+    }
+}
+set_false_path -to $macro_inputs
+
+# scan_en holds every clock gate's SE at 1 while shifting, so the gates'
+# ENA inputs have no effect and their gating checks are cut.
+set gate_enables {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_enables [get_pins [get_full_name $cell]/ENA]
+}
+set_false_path -to $gate_enables
+
+# =============================================================================
 # Link outputs (scan_clk)
 # =============================================================================
 # The top's bound from each partition pin to its port names pins that are

@@ -172,12 +172,52 @@ foreach side {setup hold} {
       continue
     }
     lassign [dict get $skews $name] source_pin target_pin source target uncertainty credit reported judged
-    set note [expr {[is_gate $target_pin] || [is_gate $source_pin] ? "clock gate" : ""}]
+    set gate [expr {[is_gate $target_pin] || [is_gate $source_pin]}]
+    set note [expr {$gate ? "clock gate, not judged" : ""}]
     lappend pair_rows [list $name $side $source $target $credit $uncertainty $reported $judged $skew_limit \
       $source_pin $target_pin $note]
-    if {$judged > $skew_limit} {
+    if {!$gate && $judged > $skew_limit} {
       lappend misses [format "%s %s skew %.1f ps with derates over %d ps, %s to %s" \
         $name $side $judged $skew_limit $source_pin $target_pin]
+    }
+  }
+}
+
+# The limits are for registers. report_clock_skew gives one pair a clock,
+# and where that pair ends at a clock gate, which sits early on its branch
+# on purpose and whose enable is judged by slack, it hides the registers'
+# own worst pair. The worst register pair of each clock and check is taken
+# from the path ends too, as the timer's clock skew of each end (launch
+# latency less capture latency, with the reconvergence credit), with gating
+# checks, port and path-delay ends left out.
+set register_rows {}
+foreach side {setup hold} {
+  set delay [expr {$side eq "setup" ? "max" : "min"}]
+  dict for {name limit} $clocks {
+    set skew_limit [lindex $limit 1]
+    set worst ""
+    set count 0
+    foreach end [find_timing_paths -path_delay $delay -path_group $name -group_path_count 200000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      if {![$end is_check] || [$end is_gated_clock] || [$end is_output_delay] || [$end is_path_delay]} {
+        continue
+      }
+      incr count
+      set skew [expr {abs([ps [$end clk_skew]])}]
+      if {$worst eq "" || $skew > [lindex $worst 0]} {
+        set worst [list $skew [get_full_name [get_property $end startpoint]] \
+                     [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    if {$worst eq ""} {
+      lappend misses "$name has no $side register pair among its path ends"
+      continue
+    }
+    lappend register_rows [list $name $side $count {*}$worst $skew_limit]
+    if {[lindex $worst 0] > $skew_limit} {
+      lassign $worst skew start end
+      lappend misses [format "%s %s register skew %.1f ps with derates over %d ps, %s to %s" \
+        $name $side $skew $skew_limit $start $end]
     }
   }
 }
@@ -239,6 +279,14 @@ foreach entry $pair_rows {
   puts $out [format $row $name $side [format %.1f $source] [format %.1f $target] [format %.1f $credit] \
     [format %.1f $uncertainty] [format %.1f $reported] [format %.1f $judged] $skew_limit $note]
   puts $out "          $source_pin to $target_pin"
+}
+puts $out ""
+puts $out "Worst register pair of each clock and check, from the path ends (ps)"
+set row "%-9s %-6s %8s %8s %6s  %s"
+puts $out [format $row clock check ends skew limit "startpoint to endpoint"]
+foreach entry $register_rows {
+  lassign $entry name side count skew start end skew_limit
+  puts $out [format $row $name $side $count [format %.1f $skew] $skew_limit "$start to $end"]
 }
 close $out
 
