@@ -189,7 +189,7 @@ foreach side {setup hold} {
 # own worst pair. The worst register pair of each clock and check is taken
 # from the path ends too, as the timer's clock skew of each end (launch
 # latency less capture latency, with the reconvergence credit), with gating
-# checks, port and path-delay ends left out.
+# checks, paths from ports and path-delay ends left out.
 set register_rows {}
 foreach side {setup hold} {
   set delay [expr {$side eq "setup" ? "max" : "min"}]
@@ -202,11 +202,14 @@ foreach side {setup hold} {
       if {![$end is_check] || [$end is_gated_clock] || [$end is_output_delay] || [$end is_path_delay]} {
         continue
       }
+      set start [get_property $end startpoint]
+      if {[$start is_top_level_port]} {
+        continue
+      }
       incr count
       set skew [expr {abs([ps [$end clk_skew]])}]
       if {$worst eq "" || $skew > [lindex $worst 0]} {
-        set worst [list $skew [get_full_name [get_property $end startpoint]] \
-                     [get_full_name [get_property $end endpoint]]]
+        set worst [list $skew [get_full_name $start] [get_full_name [get_property $end endpoint]]]
       }
     }
     if {$worst eq ""} {
