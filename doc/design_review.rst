@@ -74,12 +74,14 @@ R8    With both Gray pointers at  serious   Each side's reset is        fixed; p
                                             (section 1.5).
 R9    At SS the RVT launch stage  serious   SLVT launch cells on one    open; flat, the
       needs about 60 ps of a                leaf buffer, the window     per-lane report
-      window, and at the top the            signed in flat timing,      misses by 18.7 ps at
-      partition's lumped arcs               views written without       SS and 7.6 at FF,
-      add about 0.2 ``P``.                  ``set_driving_cell``        and the lumped arcs
-                                            (section 5.2).              cost the top's own
-                                                                        run about 60 ps (run
-                                                                        cube_router-09)
+      window, and at the top the            signed in flat timing,      misses by 6.6 ps
+      partition's lumped arcs               views written without       setup and 22.8 ps
+      add about 0.2 ``P``.                  ``set_driving_cell``        hold at SS and 1.3 ps
+                                            (section 5.2).              at FF, and the lumped
+                                                                        arcs cost the top's
+                                                                        own run about 60 ps
+                                                                        (runs cube_link-09,
+                                                                        cube_router-10)
 R10   The 52% outline at 3:1 is   serious   Channels may shrink to      fixed; the floorplan
       397 x 132 um and leaves an            abutment and the aspect to  check passes (run
       80 um band, short of the              2.8. The outline is         cube_router-03: band
@@ -90,13 +92,14 @@ R10   The 52% outline at 3:1 is   serious   Channels may shrink to      fixed; t
 R11   A tag macro's Liberty       minor     Macro clocks are gated by   fixed; power and IR
       gives 5.7 mW with both                their enables, and the IR   pass in sign-off at
       clocks running, against               analysis carries the        both levels (run
-      the 2 mW of the IR basis.             larger of the basis and     signoff-01)
-                                            the workload's figure
-                                            (section 4).
+      the 2 mW of the IR basis.             larger of the basis and     signoff-01); the top
+                                            the workload's figure       carries the basis on
+                                            (section 4).                each SRAM, 1.57%
+                                                                        (commit 1438b4f)
 R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed for the merge;
       one input depends on the              arcs have fixed             the window is still
-      state of the other, and               conditions, and the window  open by 12.5 ps at SS
-      ``tx_clk`` alternates                 of each edge is derived     (run cube_link-07)
+      state of the other, and               conditions, and the window  open by 6.1 ps at SS
+      ``tx_clk`` alternates                 of each edge is derived     (run cube_link-09)
       between those states, so              from Liberty (section
       data minus clock misses               5.2).
       the window once OCV is
@@ -105,7 +108,8 @@ R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed fo
 
 The derivation of R12's fix showed that the falling edge at SS leaves only
 about 2 ps for lane mismatch in SLVT. With the port buffer that sign-off
-needs at every port, ideal lanes timed alone miss by about 4 ps at SS, so the
+needs at every port, ideal lanes timed alone miss by 2.4 ps at SS (run
+cube_link-08), so the
 window at SS is carried as a risk of the specification's budget (section
 5.2 of the specification). The top's own run times each partition as one
 Liberty cell, whose tx arcs take OCV on the whole partition clock path with
