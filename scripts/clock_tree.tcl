@@ -203,7 +203,7 @@ foreach side {setup hold} {
         continue
       }
       set start [get_property $end startpoint]
-      if {[$start is_top_level_port]} {
+      if {[$start is_top_level_port] || [is_gate [get_full_name [get_property $end endpoint]]]} {
         continue
       }
       incr count
