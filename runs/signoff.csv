@@ -3,20 +3,20 @@ cube_link,bench_request_flits_per_cycle,2
 cube_link,bench_response_flits_per_cycle,2
 cube_link,bench_response_latency_cycles,4
 cube_link,bench_token_return_cycles,3
-cube_link,cell_area_um2,4185.64
+cube_link,cell_area_um2,4109.37
 cube_link,core_area_um2,6550.5
 cube_link,die_area_um2,6928.42
 cube_link,excepted_endpoints,1028
 cube_link,exceptions,15
-cube_link,hold_slack_ns,-0.012065
+cube_link,hold_slack_ns,-0.01616
 cube_link,max_delays_ns,10.9374
 cube_link,multicycles,-1
 cube_link,period_ns,0.9375
-cube_link,power_mw,8.58161
-cube_link,setup_slack_ns,-0.012463
+cube_link,power_mw,8.6587
+cube_link,setup_slack_ns,-0.006064
 cube_link,synth_cells,19972
 cube_link,timed_endpoints,24289
-cube_link,wire_length_um,156803
+cube_link,wire_length_um,157870
 cube_router,bench_request_flits_per_cycle,2
 cube_router,bench_response_flits_per_cycle,2
 cube_router,bench_response_latency_cycles,4

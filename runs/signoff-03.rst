@@ -1,0 +1,46 @@
+=============================================================================
+Sign-off 03: make signoff from a clean checkout
+=============================================================================
+
+1 What was run
+==============
+
+A clean clone of commit 197a536, with an empty build folder, ran
+``make THREADS=8 ECO_SIGNOFF_CORES=6 SIGNOFF_CORES=10 SIGNOFF_RECORD=--record
+signoff``. It synthesized both levels, built them through the ECO stage and
+their views, ran the whole sign-off of the partition and then of the top
+with ``--record``, and then every own check. The clone has no lock folder
+beside it, so sign-off's lock check did not apply there, and the lock was
+compared in the work checkout instead.
+
+2 Partition
+===========
+
+The partition's whole run ends as below, with the tx window its only open
+item (``signoff/pending``)::
+
+  OPEN  slack        34 of 39 items passed, 71 s
+  PASS  drc          3 of 3 items passed, 368 s
+  PASS  gatesim      18 of 18 items passed, 379 s
+  PASS  mutants      2 of 2 items passed, 483 s
+  SIGNOFF OPEN cube_link (not signed off): 25 passed; open: slack; not
+  applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its main figures are listed below and are recorded in ``runs/signoff.csv``.
+
+==========================  ======================
+Figure                      Value
+==========================  ======================
+setup slack, SS, TT, FF     -6.1, -2.1, -1.3 ps
+hold slack, SS, TT, FF      -16.2, -3.2, +1.3 ps
+shift hold, SS              +13.9 ps
+placed cells                25,011
+power                       8.66 mW
+static IR drop              0.21%
+==========================  ======================
+
+3 Top and own checks
+====================
+
+The top's whole run and the own checks were still running at this record's
+commit, and their results are not recorded here.
