@@ -39,8 +39,33 @@ power                       8.66 mW
 static IR drop              0.21%
 ==========================  ======================
 
-3 Top and own checks
-====================
+3 Top
+=====
 
-The top's whole run and the own checks were still running at this record's
-commit, and their results are not recorded here.
+The top's whole run ends as below. Its tx rows are the 'tool:' rows of
+``signoff/pending``, and levels follows the partition's open run::
+
+  OPEN  slack        36 of 42 items passed, 123 s
+  PASS  drc          3 of 3 items passed, 1341 s
+  PASS  mutants      2 of 2 items passed, 1399 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  SIGNOFF OPEN cube_router (not signed off): 26 passed; open: slack, levels;
+  not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==========================  ==========================================
+Figure                      Value
+==========================  ==========================================
+tx rows through the views   -70.5 / -89.7 ps at SS, -49.8 / -54.5 at
+                            TT, -38.8 / -37.6 at FF (setup / hold)
+shift hold, SS, TT, FF      +40.8, +23.6, +12.5 ps
+static IR drop              1.18%, with each SRAM's full-rate basis
+power                       82.4 mW, 63.6 mW of it the SRAMs with their
+                            basis
+placed cells, own           41,818
+==========================  ==========================================
+
+4 Own checks
+============
+
+The own checks were still running at this record's commit, and their
+verdicts are not recorded here.
