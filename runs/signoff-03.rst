@@ -67,5 +67,18 @@ placed cells, own           41,818
 4 Own checks
 ============
 
-The own checks were still running at this record's commit, and their
-verdicts are not recorded here.
+The run ended with this line::
+
+  make signoff: SIGNOFF OPEN cube_link; SIGNOFF OPEN cube_router; own checks
+  11 of 15 passed (failed: check-lanes lane-report check-flat check-clocks)
+
+The floorplan checks, the reset X check, scan shift, the census and every
+check's bad case passed. check-lanes, lane-report and check-flat fail on
+the tx window alone. Flat functional timing misses only in the tx_clk
+groups at SS, TT and FF, and shift mode passes at SS and TT and misses at
+FF on ``scan_out[1]`` by less than 0.1 ps. check-clocks at this commit
+still counted paths from input ports as register pairs. That was fixed in
+the next commits, and the fixed check's figures on this layout, which no
+flow input changed after commit b33ffe0, are those of run
+flat-03-shift-skew (core_clk 142.6 ps setup and 150.2 ps hold at SS, over
+its 100 ps).
