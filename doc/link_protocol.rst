@@ -146,6 +146,40 @@ and retry pointers, and trains again. This is the
 link restart that follows a core reset of the router, because the router's
 tags and sequence state are gone.
 
+The receiver looks for the pulse of every lane over one training pair (4
+``rx_clk`` cycles), takes the slips and the boundary from the latest pulse in
+one more cycle, and then waits up to two pairs for a TS_A that lines up on
+every lane. A search that finds no pulse, or a wait that finds no such TS_A,
+starts a new search. The router leaves its training pattern at most 72
+``core_clk`` cycles after the cube's first TS_A. The time is counted from the
+start of UI 0 of that TS_A on the earliest ``rx_data`` lane to the launch of
+UI 0 of the router's first flit after its pattern on ``tx_data``. The bound
+holds wherever the receiver is already searching when the cube's pattern
+reaches it, as at every link start, because the cube follows. It does not hold
+where a training pair is spoiled or a receive reset falls during training.
+
+The worst case is counted in the table below, with an ``rx_clk`` cycle taken
+as one ``core_clk`` cycle. In it the search in progress when the pattern
+arrives sees the pulses of the earlier lanes only, and the wrong boundary
+that it gives finds no TS_A.
+
+===============================================================  ======
+Step                                                             Cycles
+===============================================================  ======
+first pulse of the latest lane, 3 UI after the earliest          1.5
+capture flop and lane history                                    2
+solve of the search in progress, and a wait of two pairs         9
+search over one whole pair, and its solve                        5
+wait for the next TS_A                                           4
+the TS_A pair and 8 more pairs that line up                      36
+``trained`` into ``core_clk``, with one cycle of phase           3
+pattern ended at a stamp cycle, first NULL to its UI 0 launch    5
+total                                                            65.5
+===============================================================  ======
+
+The bound leaves 6.5 cycles over the count. The longest link start measured
+in the testbench took 62 cycles.
+
 4.3 Restart after a receive reset
 ---------------------------------
 

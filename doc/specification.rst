@@ -803,7 +803,10 @@ Run                    Content
                        cube's ninth training pair reaches the capture flops
                        at the fourth ``rx_clk`` edge after the pin; the
                        router must keep its training pattern until the
-                       release, in two passes one ``core_clk`` cycle apart
+                       release, in two passes one ``core_clk`` cycle apart;
+                       then every link retrained from the pattern five
+                       times, with the cubes holding their pattern back 0
+                       to 19 flits after they have trained
 ``+test=registers``    every register's reset value and access, routes,
                        RETRAIN, SLIP_MANUAL and slip writes, TOKEN_POOL,
                        write-one-to-clear, unmapped addresses, a register
@@ -820,7 +823,10 @@ Run                    Content
                        a replay beside new requests
 =====================  =======================================================
 
-Every run prints ``token_return_cycles`` (at most 7). At its end every run
+Every run prints ``token_return_cycles`` (at most 7). Every link start
+is held to the training time of the Link protocol, section 4.2, except where
+the bench spoils a training pair or resets the receiver during training, or
+the cube was sending its pattern before the start. At its end every run
 reads CRC_ERRORS, SEQ_ERRORS and REPLAYS of each link. CRC_ERRORS must equal
 the packets that the cube model corrupted since the last core reset and
 SEQ_ERRORS the packets that it lost, and REPLAYS may not exceed the good

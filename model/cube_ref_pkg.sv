@@ -25,6 +25,7 @@ package cube_ref_pkg;
   localparam int TAG_INDICES    = 128;
   localparam int RETRY_ENTRIES  = 256;
   localparam int IRTRY_INTERVAL = 64;
+  localparam int TRAIN_CYCLES   = 72;
   localparam int HOST_TAGS      = 2048;
 
   // Cube link states
@@ -567,6 +568,7 @@ package cube_ref_pkg;
   bit      cube_random_order   [LINKS];
   bit      cube_errors_allowed [LINKS];
   bit      cube_restart_allowed[LINKS];
+  int      cube_pattern_delay  [LINKS];
 
   // Injections, each a count of events still to make
   int      inject_tx_corrupt     [LINKS];
@@ -582,8 +584,16 @@ package cube_ref_pkg;
   // State
   int      cube_state       [LINKS];
   bit      cube_ts_second   [LINKS];
+  int      cube_pattern_wait[LINKS];
   int      cube_ts_pairs    [LINKS];
   int      cube_restarts    [LINKS];
+
+  // Training time of each link start
+  bit      train_first_due  [LINKS];
+  bit      train_watch      [LINKS];
+  realtime train_start      [LINKS];
+  int      train_worst;
+  int      train_samples;
 
   // transmit: sequence, retry buffer and the router's receive buffer tokens
   int      tx_seq           [LINKS];
@@ -645,6 +655,7 @@ package cube_ref_pkg;
   function automatic void cube_defaults(int k);
     cube_capacity[k]        = 16;
     cube_turnaround[k]      = 4;
+    cube_pattern_delay[k]   = 0;
     cube_queue_limit[k]     = CUBE_QUEUE - 1;
     cube_hold[k]            = 0;
     cube_random_order[k]    = 0;
@@ -661,6 +672,8 @@ package cube_ref_pkg;
     inject_ts_corrupt[k]      = 0;
     cube_state[k] = CUBE_SILENT;
     cube_restarts[k] = 0;
+    train_first_due[k] = 0;
+    train_watch[k] = 0;
   endfunction
 
   // Start values of a link start, and everything of the old link discarded
@@ -852,13 +865,24 @@ package cube_ref_pkg;
     if (cube_state[k] == CUBE_SILENT)
       return '0;
     if (cube_state[k] == CUBE_TRAINING) begin
+      // A cube may stay silent for a while after its receiver has trained
+      if (cube_pattern_wait[k] > 0) begin
+        cube_pattern_wait[k]--;
+        return '0;
+      end
       cube_ts_second[k] = !cube_ts_second[k];
       if (cube_ts_second[k])
         cube_ts_pairs[k]++;
+      if (cube_ts_second[k] && train_first_due[k]) begin
+        train_first_due[k] = 0;
+        train_watch[k] = 1;
+        train_start[k] = $realtime;
+      end
       // A spoiled TS_B, after which the router needs 9 good pairs again
       if (!cube_ts_second[k] && inject_ts_corrupt[k] > 0 && cube_ts_pairs[k] == inject_ts_corrupt[k]) begin
         inject_ts_corrupt[k] = 0;
         cube_ts_pairs[k] = 0;
+        train_watch[k] = 0;
         note($sformatf("cube %0d spoils a training pair", k));
         return TS_B | (flit_t'(1) << 77);
       end
@@ -1163,6 +1187,7 @@ package cube_ref_pkg;
       if (cube_ts_pairs[k] < 9 && !cube_errors_allowed[k])
         fail($sformatf("link %0d: router ends its training pattern after %0d pairs from the cube",
                        k, cube_ts_pairs[k]));
+      train_time_check(k, ui0_launch);
       if (header_cmd(flit) == CMD_NULL && header_lng(flit) == 2'd1 &&
           tail_crc(flit) == packet_crc(flit, flit, 1)) begin
         cube_state[k] = CUBE_UP;
@@ -1196,11 +1221,29 @@ package cube_ref_pkg;
     end
   endfunction
 
+  function automatic void train_time_check(int k, realtime ui0_launch);
+    int taken;
+    if (!train_watch[k])
+      return;
+    train_watch[k] = 0;
+    taken = int'($ceil((ui0_launch - train_start[k]) / core_period - 0.001));
+    note($sformatf("link %0d: trained %0d cycles after the cube's first TS_A", k, taken));
+    train_samples++;
+    if (taken > train_worst)
+      train_worst = taken;
+    if (taken > TRAIN_CYCLES)
+      fail($sformatf("link %0d: router leaves its training pattern %0d cycles after the cube's first TS_A, at most %0d allowed",
+                     k, taken, TRAIN_CYCLES));
+  endfunction
+
   function automatic void cube_trained(int k);
     if (cube_state[k] == CUBE_SILENT) begin
       cube_state[k] = CUBE_TRAINING;
       cube_ts_second[k] = 0;
       cube_ts_pairs[k] = 0;
+      cube_pattern_wait[k] = cube_pattern_delay[k];
+      train_first_due[k] = 1;
+      train_watch[k] = 0;
       cube_link_start(k);
       note($sformatf("cube %0d receiver trained", k));
     end

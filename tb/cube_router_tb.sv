@@ -989,6 +989,8 @@ module cube_router_tb;
             edges++;
           end
           fourth_edge = $realtime;
+          // The training time bound does not cover a receive reset in training
+          train_watch[0] = 0;
           if (fourth_edge < last_ui - 0.001 || fourth_edge > last_ui + 0.001)
             fail($sformatf("link 0: fourth rx_clk edge after the pin at %0.3f ns, last training UI at %0.3f ns",
                            fourth_edge, last_ui));
@@ -1010,6 +1012,45 @@ module cube_router_tb;
     csr_write_word(link_register(0, LINK_CTRL), 32'h0);
     for (int i = 0; i < 8; i++)
       push(i % 2, request_read(i % 2, cube_for_link(0)));
+    cycles(300);
+    run_train_delays();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Training time against the cube's start
+  // ---------------------------------------------------------------------------
+  // Every link retrains from the pattern while its cube holds its own pattern
+  // back by 0 to 19 flits after it has trained. The cube's first TS_A then
+  // reaches the router's receiver at every point of its search loop.
+  localparam int TRAIN_DELAY_FLITS = 20;
+
+  task automatic run_train_delays();
+    int samples;
+    samples = train_samples;
+    for (int round = 0; round < TRAIN_DELAY_FLITS / 4; round++) begin
+      int restarts [4];
+      note($sformatf("every link retrains, the cubes wait %0d to %0d flits before their pattern",
+                     4 * round, 4 * round + 3));
+      for (int k = 0; k < 4; k++) begin
+        restarts[k] = cube_restarts[k];
+        cube_pattern_delay[k] = 4 * round + k;
+        cube_errors_allowed[k] = 1;
+        cube_restart_allowed[k] = 1;
+        csr_write_word(link_register(k, LINK_CTRL), 32'h1);
+      end
+      wait_links_up(2000);
+      settle(50);
+      for (int k = 0; k < 4; k++)
+        if (cube_restarts[k] != restarts[k] + 1)
+          fail($sformatf("RETRAIN did not restart link %0d", k));
+    end
+    for (int k = 0; k < 4; k++)
+      cube_pattern_delay[k] = 0;
+    if (train_samples - samples != TRAIN_DELAY_FLITS)
+      fail($sformatf("training time measured on %0d of %0d link starts", train_samples - samples,
+                     TRAIN_DELAY_FLITS));
+    for (int i = 0; i < 8; i++)
+      push(i % 2, request_read(i % 2, cube_for_link(i % 4)));
     cycles(300);
   endtask
 
@@ -1139,6 +1180,9 @@ module cube_router_tb;
     csr_expect(link_register(2, LINK_STATUS), 32'h1, 32'h0, "link 2 up with wrong stored slips");
     csr_write_word(link_register(2, LINK_SLIP0), slips[2][0]);
     csr_write_word(link_register(2, LINK_SLIP1), slips[2][1]);
+    // The cube has sent its pattern since the first start, so the training
+    // time bound does not cover this one
+    train_watch[2] = 0;
     csr_write_word(link_register(2, LINK_CTRL), 32'h3);
     wait_links_up(2000);
     settle(50);
@@ -1478,6 +1522,9 @@ module cube_router_tb;
     drain(3000);
     final_checks();
 
+    note($sformatf("training took at most %0d cycles in %0d link starts", train_worst, train_samples));
+    if (train_samples == 0)
+      fail("no training time was measured");
     $display("FIGURE token_return_cycles %0d", token_worst);
     if (token_samples == 0)
       fail("no token return was measured");
