@@ -45,6 +45,7 @@ eco-01-correlation       both        routed, ECO  --          --         --     
 cube_link-09-compact     cube_link   routed, GDS  -6.1 (12)   --         -16.2 (12)  --        0    25,011   --
 cube_router-10-tx-trim   top         flat timing  -6.6 (13)   --         -22.8 (13)  --        --   141,010  --
 flat-03-shift-skew       both        flat timing  --          --         --          --        --   --       --
+bench-04-mutant15        cube_link   mutant draw  -- (14)     --         --          --        --   --       --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -69,3 +70,5 @@ layout (record cube_link-08-launch-study).
 (12) Sign-off's slack on the routed partition before its ECO, tx window
 only; -2.1 / -3.2 ps at TT and -1.3 ps setup at FF.
 (13) The tx window at the top's pins, flat; -0.8 / -1.3 ps at FF.
+(14) A bench run with no timing. The partition's draw caught 29 of 30
+mutants in all and 19 of 20 in control logic.
