@@ -46,6 +46,7 @@ cube_link-09-compact     cube_link   routed, GDS  -6.1 (12)   --         -16.2 (
 cube_router-10-tx-trim   top         flat timing  -6.6 (13)   --         -22.8 (13)  --        --   141,010  --
 flat-03-shift-skew       both        flat timing  --          --         --          --        --   --       --
 bench-04-mutant15        cube_link   mutant draw  -- (14)     --         --          --        --   --       --
+cube_link-10-one-leaf    cube_link   routed       -15.7 (15)  --         -13.7 (15)  --        --   --       --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -72,3 +73,5 @@ only; -2.1 / -3.2 ps at TT and -1.3 ps setup at FF.
 (13) The tx window at the top's pins, flat; -0.8 / -1.3 ps at FF.
 (14) A bench run with no timing. The partition's draw caught 29 of 30
 mutants in all and 19 of 20 in control logic.
+(15) The best of three one-leaf tries at SS, tx window only, from the
+flow's window report on the routed partition; not kept.
