@@ -340,6 +340,8 @@ Figure                              Value                                       
 core_clk insertion, both levels     432.1 ps at SS, against 595 ps               flat-02-modes
 core_clk sink spread, no derates    50.7 ps at SS, 72.4 ps at FF                 flat-02-modes
 rx_clk insertion and spread         158.8 ps and 7.2 ps at SS                    flat-02-modes
+core_clk register skew, derates     99.1 ps setup, 95.2 ps hold at SS, with      flat-04-skew-check
+                                    the reconvergence credit, against 100 ps
 tx window, top pins, 128 lanes      -6.6 ps setup, -22.8 ps hold at SS;          cube_router-10
                                     -0.8 ps setup, -1.3 ps hold at FF
 rx window, top pins, 128 lanes      met by 130.8 ps setup and 49.7 ps hold at    cube_router-10

@@ -47,6 +47,7 @@ cube_router-10-tx-trim   top         flat timing  -6.6 (13)   --         -22.8 (
 flat-03-shift-skew       both        flat timing  --          --         --          --        --   --       --
 bench-04-mutant15        cube_link   mutant draw  -- (14)     --         --          --        --   --       --
 cube_link-10-one-leaf    cube_link   routed       -15.7 (15)  --         -13.7 (15)  --        --   --       --
+flat-04-skew-check       both        flat timing  --          --         --          --        --   --       --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only

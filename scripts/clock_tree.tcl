@@ -187,13 +187,58 @@ foreach side {setup hold} {
 # and where that pair ends at a clock gate, which sits early on its branch
 # on purpose and whose enable is judged by slack, it hides the registers'
 # own worst pair. The worst register pair of each clock and check is taken
-# from the path ends too, as the timer's clock skew of each end (launch
-# latency less capture latency, with the reconvergence credit), with gating
-# checks, paths from ports and path-delay ends left out.
+# from the path ends too, with gating checks, paths from ports and
+# path-delay ends left out. A path end's clock skew carries the uncertainty
+# and, for hold, the credit with the wrong sign, as report_clock_skew does.
+# The credit is therefore recovered from it and the launch pin's own arrival,
+# and each end is judged by the skew that works against its check: the late
+# launch less the early capture for setup, the late capture less the early
+# launch for hold, each less the credit.
+proc clock_pin {pin} {
+  foreach candidate [get_pins -of_objects [$pin instance]] {
+    if {[get_property $candidate direction] eq "input" && [active_edge $candidate] ne ""} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+proc end_skew {end side uncertainty clock} {
+  set start [get_property $end startpoint]
+  set launch_pin [clock_pin $start]
+  if {$launch_pin eq ""} {
+    fail "no clock pin found for the launch of [get_full_name $start]"
+  }
+  set launch [insertion $launch_pin $clock]
+  if {$launch eq ""} {
+    fail "no arrival of [get_name $clock] at [get_full_name $launch_pin]"
+  }
+  set capture [ps [$end target_clk_delay]]
+  set timer [ps [$end clk_skew]]
+  if {$side eq "setup"} {
+    set source [lindex $launch 1]
+    set credit [expr {$source - $capture + $uncertainty - $timer}]
+    set skew [expr {$source - $capture - $credit}]
+  } else {
+    set source [lindex $launch 0]
+    set credit [expr {$source - $capture - $uncertainty - $timer}]
+    set skew [expr {$capture - $source - $credit}]
+  }
+  if {$credit < -0.05} {
+    fail [format "%s credit of %.2f ps recovered below zero at %s" $side $credit [get_full_name [get_property $end endpoint]]]
+  }
+  return [list $skew [get_full_name $launch_pin]]
+}
 set register_rows {}
 foreach side {setup hold} {
   set delay [expr {$side eq "setup" ? "max" : "min"}]
+  set skews [pair_skews $side]
   dict for {name limit} $clocks {
+    if {![dict exists $skews $name] || [dict get $skews $name] eq ""} {
+      lappend misses "$name has no $side uncertainty from report_clock_skew"
+      continue
+    }
+    set uncertainty [expr {abs([lindex [dict get $skews $name] 4])}]
     set skew_limit [lindex $limit 1]
     set worst ""
     set count 0
@@ -207,9 +252,9 @@ foreach side {setup hold} {
         continue
       }
       incr count
-      set skew [expr {abs([ps [$end clk_skew]])}]
+      lassign [end_skew $end $side $uncertainty [get_clocks $name]] skew launch_pin
       if {$worst eq "" || $skew > [lindex $worst 0]} {
-        set worst [list $skew [get_full_name $start] [get_full_name [get_property $end endpoint]]]
+        set worst [list $skew $launch_pin [get_full_name [get_property $end endpoint]]]
       }
     }
     if {$worst eq ""} {
@@ -284,7 +329,8 @@ foreach entry $pair_rows {
   puts $out "          $source_pin to $target_pin"
 }
 puts $out ""
-puts $out "Worst register pair of each clock and check, from the path ends (ps)"
+puts $out "Worst register pair of each clock and check, from the path ends, with derates,"
+puts $out "less the credit and without the uncertainty (ps)"
 set row "%-9s %-6s %8s %8s %6s  %s"
 puts $out [format $row clock check ends skew limit "startpoint to endpoint"]
 foreach entry $register_rows {
