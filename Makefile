@@ -210,7 +210,8 @@ check-lanes-top:
 lane-report:
 	mkdir -p $(CHECK_DIR)
 	status=0; $(MAKE) --no-print-directory check-lanes-top || status=1; \
-	python3 $(ROOT)/scripts/lane_table.py --run $(SIGNOFF_TOP) --commit $$(git -C $(ROOT) rev-parse --short HEAD) \
+	python3 $(ROOT)/scripts/lane_table.py --run $(patsubst $(ROOT)/%,%,$(SIGNOFF_TOP)) \
+	  --commit $$(git -C $(ROOT) rev-parse --short HEAD) $(if $(RUN_RECORD),--record $(RUN_RECORD)) \
 	  $(foreach corner,$(FLAT_CORNERS),--report $(corner) $(CHECK_DIR)/lanes_top_$(corner).rpt) \
 	  --out $(ROOT)/doc/lane_report.rst || exit 1; exit $$status
 
