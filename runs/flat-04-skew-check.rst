@@ -5,12 +5,15 @@ Flat 04: register skew without the uncertainty
 1 What was run
 ==============
 
-``make check-clocks`` was run at SS and FF on sign-off's exports of the
-layouts of runs cube_link-09 and cube_router-10, in the work checkout's
-build folder, with the corrected check below. The same layouts gave the
-figures of run flat-03. The check was first seen to decompose one path of
-the partition by hand, on sign-off's SS parasitics, and then to fail on its
-bad case (``make check-clocks-bad``).
+The check was first seen to decompose one path of the partition by hand,
+on sign-off's SS parasitics, and then to fail on its bad case
+(``make check-clocks-bad``). The corrected ``make check-clocks`` then ran
+at SS and FF within the release run signoff-04, on the layouts of runs
+cube_link-09 and cube_router-10 built from a clean checkout of commit
+b672cad. A first run in the work checkout's build folder gave 99.1 ps for
+setup and 95.2 ps for hold at SS, but its exports held the earlier top
+layout of run flat-02, whose latest macro clock came at 432.1 ps, so those
+figures do not stand for the release.
 
 2 Cause and fix
 ===============
@@ -49,27 +52,32 @@ reads 289.1 ps from the path ends, the same figure that the lines of
 3 Results
 =========
 
-The worst register pairs of core_clk are listed below, in ps, against
-100 ps. Both corners now pass, and rx_clk stays within its 80 ps.
+The worst register pairs are listed below, in ps, from run signoff-04,
+against 100 ps for core_clk and 80 ps for rx_clk.
 
 ==========  ======  ================  ================  ======================================
-Clock       Check   flat-03           flat-04           Worst pair (flat-04)
+Clock       Check   flat-03           signoff-04        Worst pair (signoff-04)
 ==========  ======  ================  ================  ======================================
-core_clk    setup   142.6 SS          99.1 SS           SRAM ``u_retry_buffer3.u_macro`` to a
-                                                        register of ``u_link3/u_tx_link`` (SS)
-core_clk    setup   101.4 FF          69.6 FF           partition register to the crossbar
-core_clk    hold    150.2 SS          95.2 SS           ``u_link3/u_tx_link.rb_addr[2]`` to the
-                                                        SRAM's address pin (SS)
-core_clk    hold    98.5 FF           77.1 FF           crossbar to a partition register
-rx_clk      setup   51.2 SS           19.4 SS           capture flop to deskew history
-rx_clk      hold    69.5 SS           17.4 SS           deskew slip to a FIFO entry
+core_clk    setup   142.6 SS          114.6 SS          SRAM ``u_retry_buffer3.u_macro`` to
+                                                        ``u_link3/u_tx_link.hold_flit[6]``
+core_clk    setup   101.4 FF          73.4 FF           partition register to the crossbar
+core_clk    hold    150.2 SS          114.8 SS          ``u_link3/u_tx_link.rb_addr[5]`` to the
+                                                        same SRAM's address pin
+core_clk    hold    98.5 FF           78.6 FF           crossbar to a partition register
+rx_clk      setup   51.2 SS           23.2 SS           read-pointer synchronizer to a FIFO
+                                                        entry
+rx_clk      hold    69.5 SS           24.5 SS           deskew slip to the deskew history
 ==========  ======  ================  ================  ======================================
 
-The setup figure at SS leaves 0.9 ps to the limit, between the retry
-buffer's macro clock and the partition that reads it. The tree was not
-changed.
+core_clk still misses at SS by 14.6 and 14.8 ps, both on the SRAM of the
+fourth retry buffer, whose clock pin is the latest sink of the tree at
+447.8 ps against 379.3 ps for the earliest macro. On the earlier layout,
+with that pin at 432.1 ps, the same check read 99.1 ps. FF meets. The tree was
+not changed, and the item stays under ``clock_skew`` in
+``signoff/pending``.
 
 4 Not checked
 =============
 
-The figures are not from the release run. TT was not run, as before.
+TT was not run, as before. Moving the fourth retry buffer's clock gate to
+an earlier net of the tree was not tried.
