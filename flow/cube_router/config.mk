@@ -81,6 +81,10 @@ export TOP_TAP_SKEW           = 20
 export TOP_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 export TOP_DELAY_STEP         = 16
 export TOP_LEAF_OFFSET        = 250
+# The outer retry buffers' feeds run about 45 ps slower routed than the
+# tree's estimate, which left their SRAM clocks the latest sinks. Every
+# macro clock aims this far ahead of the registers' mean.
+export TOP_MACRO_OFFSET       = -25
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
 export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_router_shift.sdc

@@ -164,6 +164,7 @@ proc place_beside {inst net} {
   }
 }
 
+set macro_target [expr {$register_mean + $::env(TOP_MACRO_OFFSET)}]
 set feeds {}
 foreach gate $gates {
   set tap [lindex $::taps [nearest_tap $gate]]
@@ -208,7 +209,7 @@ foreach gate $gates {
     if {$driver eq ""} {
       continue
     }
-    set error [expr {abs([pin_arrival $driver] + $delay($gate) - $register_mean)}]
+    set error [expr {abs([pin_arrival $driver] + $delay($gate) - $macro_target)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
