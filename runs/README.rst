@@ -50,6 +50,9 @@ cube_link-10-one-leaf    cube_link   routed       -15.7 (15)  --         -13.7 (
 flat-04-skew-check       both        flat timing  --          --         --          --        --   --       --
 signoff-04               cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
 signoff-04               top         sign-off     -70.5 (17)  --         -89.7 (17)  --        0    141,862  --
+cube_router-11-macro-clk top         flat timing  --          --         --          --        --   --       --
+signoff-05               cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
+signoff-05               top         sign-off     -70.5 (17)  --         -89.6 (17)  --        0    141,753  --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -78,6 +81,6 @@ only; -2.1 / -3.2 ps at TT and -1.3 ps setup at FF.
 mutants in all and 19 of 20 in control logic.
 (15) The best of three one-leaf tries at SS, tx window only, from the
 flow's window report on the routed partition; not kept.
-(16) Release 1.0, commit b672cad, from a clean checkout; the tx window
-only. (17) The tx rows through the partition's view ('tool:' rows); flat,
+(16) From a clean checkout, the tx window only: signoff-04 at commit
+b672cad, and signoff-05, release 1.0, at commit 9a4b92e. (17) The tx rows through the partition's view ('tool:' rows); flat,
 -6.6 / -22.8 ps. Cells of both levels.

@@ -1,5 +1,5 @@
 =============================================================================
-Sign-off 04: release 1.0 from a clean checkout
+Sign-off 04: first release run from a clean checkout
 =============================================================================
 
 1 What was run
@@ -13,7 +13,10 @@ ran the whole sign-off of the partition and then of the top with
 ``--record``, and then every own check. It took 65 minutes. The second
 wrote and read back the hand-off views in 3 minutes, from the stages that
 the first had built. The clone has no lock folder beside it, so sign-off's
-lock check did not apply there. Commit b672cad is tagged ``v1.0``.
+lock check did not apply there. The run was made as release 1.0. Its one
+new own miss, the derated core_clk skew, was then fixed in the tree (run
+cube_router-11), and release 1.0 was made again at commit 9a4b92e in run
+signoff-05, which carries the ``v1.0`` tag.
 
 The layouts came out as those of runs cube_link-09 and cube_router-10, and
 every figure of sign-off equals that of run signoff-03 (``runs/signoff.csv``

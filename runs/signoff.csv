@@ -21,17 +21,17 @@ cube_router,bench_request_flits_per_cycle,2
 cube_router,bench_response_flits_per_cycle,2
 cube_router,bench_response_latency_cycles,4
 cube_router,bench_token_return_cycles,3
-cube_router,cell_area_um2,5566.03
+cube_router,cell_area_um2,5596.46
 cube_router,core_area_um2,78499
 cube_router,die_area_um2,81334.8
 cube_router,excepted_endpoints,814
 cube_router,exceptions,18
-cube_router,hold_slack_ns,-0.089674
+cube_router,hold_slack_ns,-0.08963
 cube_router,max_delays_ns,11.8749
 cube_router,multicycles,-1
 cube_router,period_ns,0.9375
-cube_router,power_mw,82.3699
-cube_router,setup_slack_ns,-0.070535
+cube_router,power_mw,82.4234
+cube_router,setup_slack_ns,-0.07049
 cube_router,synth_cells,25604
 cube_router,timed_endpoints,26510
-cube_router,wire_length_um,544833
+cube_router,wire_length_um,544041
