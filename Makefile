@@ -155,10 +155,10 @@ define lane_report
 	  sta -no_splash -threads 1 -exit $(ROOT)/scripts/lane_report.tcl
 endef
 
+# Every corner runs before the verdict, as for the top.
 check-lanes:
 	mkdir -p $(CHECK_DIR)
-	$(call lane_report,SS)
-	$(call lane_report,FF)
+	$(call every_corner,lane_report,$(FLAT_CORNERS))
 
 # The report must fail on a lane with four extra buffers.
 check-lanes-bad:

@@ -53,6 +53,7 @@ signoff-04               top         sign-off     -70.5 (17)  --         -89.7 (
 cube_router-11-macro-clk top         flat timing  --          --         --          --        --   --       --
 signoff-05               cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
 signoff-05               top         sign-off     -70.5 (17)  --         -89.6 (17)  --        0    141,753  --
+cube_link-11-edge-leaves cube_link   routed       -10.1 (18)  --         -18.1 (18)  --        --   --       --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -84,3 +85,5 @@ flow's window report on the routed partition; not kept.
 (16) From a clean checkout, the tx window only: signoff-04 at commit
 b672cad, and signoff-05, release 1.0, at commit 9a4b92e. (17) The tx rows through the partition's view ('tool:' rows); flat,
 -6.6 / -22.8 ps. Cells of both levels.
+(18) The launch leaves cut by edge, from the flow's window report at SS
+on the routed partition, tx window only; not kept.
