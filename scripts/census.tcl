@@ -144,10 +144,10 @@ proc cell_class {inst synthesized} {
   }
 
   # Scan inserts no cells of its own here. The delay buffers ahead of the
-  # cfg_clk multiplexer's scan input carry scan_clk alone, and the repair
-  # buffers behind the test ports serve shift mode alone, so both count as
-  # scan.
-  if {[regexp {^cfg_clk_scan_delay\d+$} $name]} {
+  # cfg_clk multiplexer's scan input carry scan_clk alone, the delay buffers
+  # on the partitions' chain outputs and the repair buffers behind the test
+  # ports serve shift mode alone, so all count as scan.
+  if {[regexp {^cfg_clk_scan_delay\d+$} $name] || [regexp {^scan_out_\d+_chain_delay$} $name]} {
     return scan
   }
   if {[regexp $::repair_rule $name] && [regexp {^(BUF|INV|HB)} $master] && [test_source $inst] ne ""} {

@@ -95,6 +95,7 @@ export SHIFT_HOLD_MARGIN      = 10
 # -----------------------------------------------------------------------------
 export ECO_SETUP_MARGIN       = 0
 export ECO_HOLD_MARGIN        = 5
+export ECO_CHAIN_DELAY        = BUFx2_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Routing and GDS

@@ -96,6 +96,73 @@ foreach corner {slow fast} {
 close $out
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# -----------------------------------------------------------------------------
+# Partition chain outputs
+# -----------------------------------------------------------------------------
+# A partition's timing view is written in functional mode, so the top cannot
+# see that the partition's last chain flop is clocked through its own scan
+# clock path in shift mode. Flat timing put one such port 1 ps short of the
+# tester's hold, where this session read 5 ps to spare. Each scan output that
+# a partition drives gets one delay buffer ahead of its port buffer.
+proc chain_source {iterm} {
+  set inst [$iterm getInst]
+  while {[[$inst getMaster] getType] ne "BLOCK"} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      return "NULL"
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+  }
+  return $inst
+}
+
+set delayed 0
+if {[info exists ::env(ECO_CHAIN_DELAY)] && $::env(ECO_CHAIN_DELAY) ne ""} {
+  set delay_master [[ord::get_db] findMaster $::env(ECO_CHAIN_DELAY)]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set port_driver "NULL"
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set port_driver $iterm
+      }
+    }
+    if {$port_driver eq "NULL" || [chain_source $port_driver] eq "NULL"} {
+      continue
+    }
+    set port_buffer [$port_driver getInst]
+    set input [$port_buffer findITerm A]
+    set net [$input getNet]
+    set name [string trimright [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
+    set buffer [odb::dbInst_create $block $delay_master ${name}_chain_delay]
+    set output [odb::dbNet_create $block ${name}_chain_delay_out]
+    set held [$port_buffer isDoNotTouch]
+    $port_buffer setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $input disconnect
+    $input connect $output
+    $port_buffer setDoNotTouch $held
+    lassign [$port_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr delayed
+  }
+}
+puts "eco: $delayed partition chain outputs delayed"
+
 # Only new and resized cells move in legalization.
 set held {}
 foreach inst [$block getInsts] {
