@@ -194,9 +194,9 @@ $(1)/eco/signoff.stamp: $(1)/eco/pre.gds
 	touch $$@
 
 $(1)/eco/correlation.stamp: $(1)/eco/signoff.stamp $(ROOT)/flow/scripts/endpoint_report.tcl $(ROOT)/scripts/correlate.py
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 	  $$($(3)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/endpoint_report.tcl RUN_LOG_NAME_STEM=eco_endpoints_$$$$corner \
-	    CORNERS=$$$$( [ $$$$corner = SS ] && echo slow || echo fast ) REPORT_ODB=$(1)/eco/pre.odb \
+	    CORNERS=$$$$(case $$$$corner in SS) echo slow;; TT) echo typical;; *) echo fast;; esac) REPORT_ODB=$(1)/eco/pre.odb \
 	    REPORT_SPEF=$(1)/eco/signoff/parasitics/$$$$corner.spef REPORT_FILE=$(1)/eco/endpoints_$$$$corner.txt \
 	    || exit 1; \
 	  python3 $(ROOT)/scripts/correlate.py --label "$(2) $$$$corner" --flow $(1)/eco/endpoints_$$$$corner.txt \

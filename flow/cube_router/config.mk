@@ -27,6 +27,7 @@ MACRO_LIBS                  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                               $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LINK_BUILD)/cube_link_slow.lib
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LINK_BUILD)/cube_link_fast.lib
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LINK_BUILD)/cube_link_typical.lib
 export ADDITIONAL_LIBS      = $(MACRO_LIBS) $(LINK_BUILD)/cube_link_slow.lib
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                               $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
