@@ -181,19 +181,19 @@ and to read-only registers are ignored.
 The top's registers are listed below. Addresses are byte addresses of 32-bit
 words.
 
-==========  ===============  ======  =========  ===============================
-Address     Name             Access  Reset      Function
-==========  ===============  ======  =========  ===============================
-0x000       ID               RO      0x43520001 block identifier
-0x004       STATUS           RO/W1C  0          bits 3:0 link k up; bit 8
-                                                REQUEST_ERROR, bit 9
-                                                RESPONSE_ERROR (write 1 clears)
-0x008       REQUEST_ERRORS   RO      0          requests discarded
-0x00C       RESPONSE_ERRORS  RO      0          responses discarded
-0x100+4c    ROUTE[c]         RW      see text   bit 31 valid, bits 1:0 link,
-                                                for cube ID c = 0 to 31
-0x800+256k  link k           --      --         the link registers below
-==========  ===============  ======  =========  ===============================
+==========  ===============  ======  ==========  ===============================
+Address     Name             Access  Reset       Function
+==========  ===============  ======  ==========  ===============================
+0x000       ID               RO      0x43520001  block identifier
+0x004       STATUS           RO/W1C  0           bits 3:0 link k up; bit 8
+                                                 REQUEST_ERROR, bit 9
+                                                 RESPONSE_ERROR (write 1 clears)
+0x008       REQUEST_ERRORS   RO      0           requests discarded
+0x00C       RESPONSE_ERRORS  RO      0           responses discarded
+0x100+4c    ROUTE[c]         RW      see text    bit 31 valid, bits 1:0 link,
+                                                 for cube ID c = 0 to 31
+0x800+256k  link k           --      --          the link registers below
+==========  ===============  ======  ==========  ===============================
 
 After reset, ROUTE[c] is valid and selects link ``c / 8``, so cubes 0 to 7
 are on link 0 and cubes 24 to 31 on link 3. A route write takes effect for

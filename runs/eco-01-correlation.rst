@@ -25,18 +25,18 @@ The differences of the flow's slack from sign-off's are listed below, in ps,
 over the worst 20 endpoints of each timer. "All" endpoints are led by the tx
 window, register endpoints leave the ports out.
 
-===========  ======  ==========  ================  ================
-Level        Corner  Endpoints   Setup             Hold
-===========  ======  ==========  ================  ================
-cube_link    SS      all         +0.01 to +0.04    -0.01 to 0.00
-cube_link    SS      register    -11.46 to +116.71 -0.07 to +1.78
-cube_link    FF      all         0.00 to +0.02     0.00 to +0.02
-cube_link    FF      register    -0.03 to -0.01    0.00 to +0.89
-cube_router  SS      all         -0.18 to -0.16    -0.13 to -0.12
-cube_router  SS      register    -4.25 to +0.15    -0.03 to +0.41
-cube_router  FF      all         -0.15 to -0.14    -0.14 to -0.11
-cube_router  FF      register    -0.01 to 0.00     -0.02 to +0.17
-===========  ======  ==========  ================  ================
+===========  ======  ==========  =================  ================
+Level        Corner  Endpoints   Setup              Hold
+===========  ======  ==========  =================  ================
+cube_link    SS      all         +0.01 to +0.04     -0.01 to 0.00
+cube_link    SS      register    -11.46 to +116.71  -0.07 to +1.78
+cube_link    FF      all         0.00 to +0.02      0.00 to +0.02
+cube_link    FF      register    -0.03 to -0.01     0.00 to +0.89
+cube_router  SS      all         -0.18 to -0.16     -0.13 to -0.12
+cube_router  SS      register    -4.25 to +0.15     -0.03 to +0.41
+cube_router  FF      all         -0.15 to -0.14     -0.14 to -0.11
+cube_router  FF      register    -0.01 to 0.00      -0.02 to +0.17
+===========  ======  ==========  =================  ================
 
 Hold agrees within 1.8 ps everywhere, so the margin that the flow's repairs
 need is what the tree and global-route estimates miss, and the ECO takes
