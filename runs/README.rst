@@ -17,44 +17,45 @@ record check compares later runs with it.
 The table below gives, for each run, the stage reached and its figures. A
 dash means the stage does not give that figure.
 
-========================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
-Run                       Level       Stage        WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC  Cells    Area (um2)
-========================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
-synthesis-01              cube_link   synthesis    -996        -262,666   --          --        --   23,690   3,860
-synthesis-02              cube_link   synthesis    met (1)     --         --          --        --   19,886   3,325
-synthesis-02              top         synthesis    -56 (2)     --         --          --        --   20,676   9,437
-cube_link-01              cube_link   placement    -166 (3)    -4,623     --          --        --   22,718   3,975
-cube_link-02-placed       cube_link   placement    -102 (4)    -3,035     --          --        --   22,282   3,877
-cube_link-03-clock-tree   cube_link   clock tree   -69.4 (5)   -2,034     -56.2 (5)   --        --   25,785   4,188
-cube_link-04-routed       cube_link   routed       -68.5 (5)   -2,049     -54.8 (5)   0         0    26,055   4,225
-cube_router-01            top         placement    -33 (6)     --         --          --        --   35,316   --
-cube_router-03-placed     top         placement    +56.5 (6)   --         --          --        --   37,199   --
-cube_router-04            top         clock tree   -83.4 (6)   --         -112.5      --        --   38,245   --
-cube_router-05-trunk      top         global rt.   -739 (7)    -23,677    -82.6       69        --   49,183   --
-cube_router-06-route      top         detail rt.   -117 (7)    --         -82.6       0         946  --       --
-cube_router-07-tag-pins   top         routed, GDS  -89.2 (8)   --         -83.9 (8)   0         0    --       --
-cube_link-06-rebuild      cube_link   routed, GDS  -22.8 (5)   -501       -15.7 (5)   0         0    26,071   --
-cube_router-08            top         routed, GDS  -81.5 (9)   --         +8.4 (9)    --        0    --       --
-flat-01-timing            both        flat timing  -22.8 (10)  --         -15.7 (10)  --        --   144,109  --
-cube_link-07-launch       cube_link   routed, GDS  -12.5 (5)   -263       -12.1 (5)   0         0    --       --
-cube_router-09-closure    top         routed, GDS  -81.5 (8)   --         met (8)     --        0    154,536  --
-census-01-classes         both        routed       --          --         --          --        --   154,632  --
-cube_link-08-launch       cube_link   ideal lanes  -2.4 (11)   --         --          --        --   --       --
-views-01                  both        views        --          --         --          --        --   --       --
-eco-01-correlation        both        routed, ECO  --          --         --          --        0    141,010  --
-cube_link-09-compact      cube_link   routed, GDS  -6.1 (12)   --         -16.2 (12)  --        0    25,011   --
-cube_router-10-tx-trim    top         flat timing  -6.6 (13)   --         -22.8 (13)  --        --   141,010  --
-flat-03-shift-skew        both        flat timing  --          --         --          --        --   --       --
-bench-04-mutant15         cube_link   mutant draw  -- (14)     --         --          --        --   --       --
-cube_link-10-one-leaf     cube_link   routed       -15.7 (15)  --         -13.7 (15)  --        --   --       --
-flat-04-skew-check        both        flat timing  --          --         --          --        --   --       --
-signoff-04                cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
-signoff-04                top         sign-off     -70.5 (17)  --         -89.7 (17)  --        0    141,862  --
-cube_router-11-macro-clk  top         flat timing  --          --         --          --        --   --       --
-signoff-05                cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
-signoff-05                top         sign-off     -70.5 (17)  --         -89.6 (17)  --        0    141,753  --
-cube_link-11-edge-leaves  cube_link   routed       -10.1 (18)  --         -18.1 (18)  --        --   --       --
-========================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
+============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
+Run                           Level       Stage        WNS (ps)    TNS (ps)   Hold (ps)   Overflow  DRC  Cells    Area (um2)
+============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
+synthesis-01                  cube_link   synthesis    -996        -262,666   --          --        --   23,690   3,860
+synthesis-02                  cube_link   synthesis    met (1)     --         --          --        --   19,886   3,325
+synthesis-02                  top         synthesis    -56 (2)     --         --          --        --   20,676   9,437
+cube_link-01                  cube_link   placement    -166 (3)    -4,623     --          --        --   22,718   3,975
+cube_link-02-placed           cube_link   placement    -102 (4)    -3,035     --          --        --   22,282   3,877
+cube_link-03-clock-tree       cube_link   clock tree   -69.4 (5)   -2,034     -56.2 (5)   --        --   25,785   4,188
+cube_link-04-routed           cube_link   routed       -68.5 (5)   -2,049     -54.8 (5)   0         0    26,055   4,225
+cube_router-01                top         placement    -33 (6)     --         --          --        --   35,316   --
+cube_router-03-placed         top         placement    +56.5 (6)   --         --          --        --   37,199   --
+cube_router-04                top         clock tree   -83.4 (6)   --         -112.5      --        --   38,245   --
+cube_router-05-trunk          top         global rt.   -739 (7)    -23,677    -82.6       69        --   49,183   --
+cube_router-06-route          top         detail rt.   -117 (7)    --         -82.6       0         946  --       --
+cube_router-07-tag-pins       top         routed, GDS  -89.2 (8)   --         -83.9 (8)   0         0    --       --
+cube_link-06-rebuild          cube_link   routed, GDS  -22.8 (5)   -501       -15.7 (5)   0         0    26,071   --
+cube_router-08                top         routed, GDS  -81.5 (9)   --         +8.4 (9)    --        0    --       --
+flat-01-timing                both        flat timing  -22.8 (10)  --         -15.7 (10)  --        --   144,109  --
+cube_link-07-launch           cube_link   routed, GDS  -12.5 (5)   -263       -12.1 (5)   0         0    --       --
+cube_router-09-closure        top         routed, GDS  -81.5 (8)   --         met (8)     --        0    154,536  --
+census-01-classes             both        routed       --          --         --          --        --   154,632  --
+cube_link-08-launch           cube_link   ideal lanes  -2.4 (11)   --         --          --        --   --       --
+views-01                      both        views        --          --         --          --        --   --       --
+eco-01-correlation            both        routed, ECO  --          --         --          --        0    141,010  --
+cube_link-09-compact          cube_link   routed, GDS  -6.1 (12)   --         -16.2 (12)  --        0    25,011   --
+cube_router-10-tx-trim        top         flat timing  -6.6 (13)   --         -22.8 (13)  --        --   141,010  --
+flat-03-shift-skew            both        flat timing  --          --         --          --        --   --       --
+bench-04-mutant15             cube_link   mutant draw  -- (14)     --         --          --        --   --       --
+cube_link-10-one-leaf         cube_link   routed       -15.7 (15)  --         -13.7 (15)  --        --   --       --
+flat-04-skew-check            both        flat timing  --          --         --          --        --   --       --
+signoff-04                    cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
+signoff-04                    top         sign-off     -70.5 (17)  --         -89.7 (17)  --        0    141,862  --
+cube_router-11-macro-clk      top         flat timing  --          --         --          --        --   --       --
+signoff-05                    cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
+signoff-05                    top         sign-off     -70.5 (17)  --         -89.6 (17)  --        0    141,753  --
+cube_link-11-edge-leaves      cube_link   routed       -10.1 (18)  --         -18.1 (18)  --        --   --       --
+cube_router-12-chain-outputs  top         flat timing  --          --         +10.9 (19)  --        --   --       --
+============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
 the tx window, which is judged after the clock tree, missed. (2) The
@@ -86,4 +87,5 @@ flow's window report on the routed partition; not kept.
 b672cad, and signoff-05, release 1.0, at commit 9a4b92e. (17) The tx rows through the partition's view ('tool:' rows); flat,
 -6.6 / -22.8 ps. Cells of both levels.
 (18) The launch leaves cut by edge, from the flow's window report at SS
-on the routed partition, tx window only; not kept.
+on the routed partition, tx window only; not kept. (19) scan_out[1] in
+shift mode at FF, flat, after its chain delay.
