@@ -168,6 +168,69 @@ proc cell_class {inst synthesized} {
 # -----------------------------------------------------------------------------
 # Count one level
 # -----------------------------------------------------------------------------
+# Hold buffers by what they feed
+# -----------------------------------------------------------------------------
+# Each hold buffer is followed through the hold buffers after it to the
+# pins that its chain ends on.
+set feed_labels {
+  scan      "scan inputs"
+  data      "register data and enables"
+  partition "partition pins"
+  macro     "SRAM pins"
+  logic     "logic and other cells"
+  port      "output ports"
+}
+
+proc hold_feeds {block} {
+  set feeds [dict create]
+  foreach {kind label} $::feed_labels {
+    dict set feeds $kind 0
+  }
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold\d+$} [$inst getName]]} {
+      continue
+    }
+    set kinds {}
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue current]
+      set net [[$current findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        lappend kinds port
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        set master [$sink getMaster]
+        if {[regexp {^hold\d+$} [$sink getName]]} {
+          lappend queue $sink
+        } elseif {[$master isBlock]} {
+          lappend kinds [expr {[$master getName] eq $::partition ? "partition" : "macro"}]
+        } elseif {[$master isSequential]} {
+          lappend kinds [expr {[[$iterm getMTerm] getName] eq "SI" ? "scan" : "data"}]
+        } else {
+          lappend kinds logic
+        }
+      }
+    }
+    # A buffer whose chain ends on more than one kind counts once, under the
+    # first kind in the order of the table.
+    foreach {kind label} $::feed_labels {
+      if {$kind in $kinds} {
+        dict incr feeds $kind
+        break
+      }
+    }
+  }
+  return $feeds
+}
+
+# -----------------------------------------------------------------------------
 # Standard cells are instances of CORE masters. Fill and decap (CORE SPACER)
 # and taps (CORE WELLTAP) are counted apart as physical-only, and tie cells
 # count as standard cells because they carry a logic value. Blocks are
@@ -243,6 +306,7 @@ proc count_level {def netlist} {
     }
   }
   dict set counts netlist $netlist_cells
+  dict set counts feeds [hold_feeds $block]
 
   # Clear the chip so the next DEF can be read on the same libraries.
   odb::dbChip_destroy [[ord::get_db] getChip]
@@ -307,6 +371,16 @@ foreach {key label} {tap "taps and end caps" decap "decap" fill "fill"} {
 }
 puts [format "%-26s %9d %7s %9d %7s %11d" "synthesized netlist" \
   [dict get $link netlist] "" [dict get $top netlist] "" [dict get $total netlist]]
+puts $rule
+
+puts ""
+puts [format "%-26s %9s %9s %11s" "hold buffers feeding" "[dict get $link design]" "[dict get $top design]" "both levels"]
+puts $rule
+foreach {kind label} $feed_labels {
+  set one [dict get $link feeds $kind]
+  set own [dict get $top feeds $kind]
+  puts [format "%-26s %9d %9d %11d" $label $one $own [expr {$own + $partitions * $one}]]
+}
 puts $rule
 
 set cells      [dict get $total cells]
