@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-.PHONY: test ci bench mutants prove-read-flag early floorplan-check floorplan-check-bad equiv-link
+.PHONY: test ci bench mutants prove-read-flag prove-read-pointer prove-output-queue early floorplan-check floorplan-check-bad equiv-link
 
 test: ci
 
@@ -32,6 +32,13 @@ mutants:
 # Mutant 17 of the partition's draw, proved equal to tx_link
 prove-read-flag:
 	bash $(ROOT)/scripts/prove_read_flag.sh $(ROOT)/build/formal/read_flag
+
+# Mutants 106 and 7 of the top's draw, proved to change nothing that is used
+prove-read-pointer:
+	bash $(ROOT)/scripts/prove_read_pointer.sh $(ROOT)/build/formal/read_pointer
+
+prove-output-queue:
+	bash $(ROOT)/scripts/prove_output_queue.sh $(ROOT)/build/formal/output_queue
 
 # -----------------------------------------------------------------------------
 # Constraints before routing
