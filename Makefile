@@ -33,7 +33,8 @@ mutants:
 prove-read-flag:
 	bash $(ROOT)/scripts/prove_read_flag.sh $(ROOT)/build/formal/read_flag
 
-# Mutants 106 and 7 of the top's draw, proved to change nothing that is used
+# The top's read-pointer and output-queue mutants, proved to change nothing
+# that is used
 prove-read-pointer:
 	bash $(ROOT)/scripts/prove_read_pointer.sh $(ROOT)/build/formal/read_pointer
 

@@ -19,7 +19,8 @@ cp "$root/rtl/common/cube_pkg.sv" "$root/rtl/top/round_robin_arbiter.sv" \
 perl -0777 -pe 's/\n  always_ff \@\(posedge clk\) begin\n    if \(!reset\) begin\n      assert \(!deliver \|\| queue_ready\);\n    end\n  end\n//' \
   "$root/rtl/top/response_path.sv" > "$work/response_path.sv"
 
-# Mutant 7 of the top's draw: the output queue pushes without its ready
+# The top's output-queue mutant (7 in the release draw): the queue pushes
+# without its ready
 perl -0777 -pe 's/^module flit_queue /module flit_queue_mutant /m;
                 s/assign push       = push_valid && push_ready;/assign push       = push_valid;/' \
   "$work/flit_queue.sv" > "$work/flit_queue_mutant.sv"

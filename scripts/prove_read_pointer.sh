@@ -19,7 +19,8 @@ cp "$root/rtl/common/cube_pkg.sv" "$root/rtl/common/clock_gate.sv" \
 perl -0777 -pe 's/\n\s*\w+ : assert property \(.*?\);\n/\n/gs' \
   "$root/rtl/link/tx_link.sv" > "$work/tx_link.sv"
 
-# Mutant 106 of the top's draw: a link start leaves the read pointer alone
+# The top's read-pointer mutant (106 in the release draw): a link start
+# leaves the read pointer alone
 perl -0777 -pe 's/^module tx_link$/module tx_link_mutant/m;
                 s/(if \()reset \|\| link_start(\) begin\n\s*read_pointer <= 8.d0;)/$1reset$2/' \
   "$work/tx_link.sv" > "$work/tx_link_mutant.sv"
