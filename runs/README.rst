@@ -53,6 +53,7 @@ signoff-04               top         sign-off     -70.5 (17)  --         -89.7 (
 cube_router-11-macro-clk top         flat timing  --          --         --          --        --   --       --
 signoff-05               cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
 signoff-05               top         sign-off     -70.5 (17)  --         -89.6 (17)  --        0    141,753  --
+bench-05-survivors       both        mutant draw  -- (18)     --         --          --        --   --       --
 =======================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -84,3 +85,6 @@ flow's window report on the routed partition; not kept.
 (16) From a clean checkout, the tx window only: signoff-04 at commit
 b672cad, and signoff-05, release 1.0, at commit 9a4b92e. (17) The tx rows through the partition's view ('tool:' rows); flat,
 -6.6 / -22.8 ps. Cells of both levels.
+(18) A bench run with no timing. The top's draw caught 26 of 30 mutants
+in all and 16 of 20 in control logic, and the partition's 29 of 30 and 19
+of 20, as in the release run. Two top survivors are proved harmless.
