@@ -55,6 +55,7 @@ signoff-05                    cube_link   sign-off     -6.1 (16)   --         -1
 signoff-05                    top         sign-off     -70.5 (17)  --         -89.6 (17)  --        0    141,753  --
 cube_link-11-edge-leaves      cube_link   routed       -10.1 (18)  --         -18.1 (18)  --        --   --       --
 cube_router-12-chain-outputs  top         flat timing  --          --         +10.9 (19)  --        --   --       --
+bench-05-survivors            both        mutant draw  -- (20)     --         --          --        --   --       --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -89,3 +90,6 @@ b672cad, and signoff-05, release 1.0, at commit 9a4b92e. (17) The tx rows throug
 (18) The launch leaves cut by edge, from the flow's window report at SS
 on the routed partition, tx window only; not kept. (19) scan_out[1] in
 shift mode at FF, flat, after its chain delay.
+(20) A bench run with no timing. The top's draw caught 26 of 30 mutants
+in all and 16 of 20 in control logic, and the partition's 29 of 30 and 19
+of 20, as in the release run. Two top survivors are proved harmless.
