@@ -103,7 +103,8 @@ signoff: final-link views-link final-top
 # The project's own checks
 # -----------------------------------------------------------------------------
 .PHONY: checks check-reset check-scan check-census check-census-bad check-lanes check-lanes-bad \
-        check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad
+        check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad \
+        check-shift-cuts check-shift-cuts-bad
 
 CHECK_DIR    := $(ROOT)/build/checks
 SIGNOFF_LINK ?= $(ROOT)/build/signoff/cube_link
@@ -114,7 +115,8 @@ CORNER_LIBS   = $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_$(1)_nldm_2111
 ROUTED_LEFS  := $(KIT_LEFS) $(LINK)/cube_link.lef
 
 checks: floorplan-check-top check-reset check-scan check-census check-census-bad check-lanes check-lanes-bad \
-        check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad
+        check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad \
+        check-shift-cuts check-shift-cuts-bad
 
 check-reset:
 	python3 $(ROOT)/scripts/reset_xcheck.py --work $(CHECK_DIR)/reset_rtl
@@ -250,6 +252,20 @@ check-flat-bad:
 	! FLAT_CORNER=FF FLAT_LIBS="$(call CORNER_LIBS,FF)" FLAT_NETLISTS="$(LATE_TOP_NETLISTS)" \
 	  FLAT_TOP=lane_late_tx_top FLAT_SDC=$(LATE_TOP_SDC) \
 	  FLAT_REPORT=$(CHECK_DIR)/flat_bad.rpt $(STA_RUN) $(ROOT)/scripts/flat_timing.tcl
+
+# The shift-mode false paths of flat timing, proved from the cells' Liberty
+# functions and the SRAM outputs' cones in both netlists
+SHIFT_CUT_RUN = python3 $(ROOT)/scripts/shift_cuts.py --liberty $(call CORNER_LIBS,FF)
+
+check-shift-cuts:
+	mkdir -p $(CHECK_DIR)
+	$(SHIFT_CUT_RUN) --netlist $(FLAT_NETLISTS) --top cube_router --report $(CHECK_DIR)/shift_cuts.rpt
+
+# The proof must fail on an SRAM output that reaches a scan input.
+check-shift-cuts-bad:
+	mkdir -p $(CHECK_DIR)
+	! $(SHIFT_CUT_RUN) --netlist $(ROOT)/tests/cases/shift_cut_sram_to_si.v --top shift_cut_sram_to_si \
+	  --report $(CHECK_DIR)/shift_cuts_bad.rpt
 
 # The clock report must fail on a partition flop behind a long branch.
 check-clocks-bad:

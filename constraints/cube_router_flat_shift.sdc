@@ -24,6 +24,8 @@ unset_case_analysis [get_ports scan_en]
 # inputs as well, among them the crossings between levels and clock trees,
 # so they are cut here. The plain flops of the tx launch cluster still
 # capture D in shift and keep their checks.
+# make check-shift-cuts proves this cut and the two below from the cells'
+# Liberty functions and the SRAM outputs' cones in both netlists.
 set scan_data {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
     lappend scan_data [get_pins [get_full_name $cell]/D]
