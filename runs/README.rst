@@ -56,6 +56,7 @@ signoff-05                    top         sign-off     -70.5 (17)  --         -8
 cube_link-11-edge-leaves      cube_link   routed       -10.1 (18)  --         -18.1 (18)  --        --   --       --
 cube_router-12-chain-outputs  top         flat timing  --          --         +10.9 (19)  --        --   --       --
 bench-05-survivors            both        mutant draw  -- (20)     --         --          --        --   --       --
+census-02-hold-feeds          both        routed       --          --         --          --        --   --       141,753
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
