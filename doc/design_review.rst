@@ -95,7 +95,8 @@ R11   A tag macro's Liberty       minor     Macro clocks are gated by   fixed; p
       the 2 mW of the IR basis.             larger of the basis and     signoff-01); the top
                                             the workload's figure       carries the basis on
                                             (section 4).                each SRAM, 1.17%
-                                                                        (run signoff-05)
+                                                                        (runs signoff-05 and
+                                                                        signoff-06)
 R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed for the merge;
       one input depends on the              arcs have fixed             the window is still
       state of the other, and               conditions, and the window  open by 6.1 ps at SS

@@ -328,8 +328,8 @@ GDS                    KLayout      top cell name, no empty cell, the
 10 Measured figures
 ===================
 
-The figures below are those of release 1.0, from run signoff-05 on the
-layouts of runs cube_link-09 and cube_router-11, measured flat on both
+The figures below are those of release 1.1, from run signoff-06 on the
+layouts of runs cube_link-09 and cube_router-12, measured flat on both
 netlists with sign-off's parasitics unless sign-off is named. Timing
 carries 5% derates and the specification's uncertainty. Figures near the
 SRAMs are estimates, since their views are typical only.
@@ -342,7 +342,7 @@ core_clk sink spread, no derates    81.6 ps at SS, 67.8 ps at FF                
 rx_clk insertion and spread         155.4 ps and 5.9 ps at SS                    make check-clocks
 core_clk register skew, derates     96.7 ps setup, 96.9 ps hold at SS, with      make check-clocks
                                     the reconvergence credit, against 100 ps;
-                                    67.2 and 70.0 ps at FF
+                                    67.2 and 70.1 ps at FF
 tx window, top pins, 128 lanes      -6.6 ps setup, -22.8 ps hold at SS;          make lane-report
                                     -1.6 and -6.3 ps at TT; -0.8 and -1.3 ps
                                     at FF
@@ -364,7 +364,6 @@ edge and samples every output within 3 ns before the next (section 7).
 The transmit window misses at every corner, as listed above and per lane in
 ``doc/lane_report.rst``. The chip must budget the tx skew from that report,
 not from the Liberty models, and the block is not signed off on it. The
-placed cell count (141,753) is 38% over the estimate of about 103,000. Flat
-in shift mode at FF, ``scan_out[1]`` misses the tester's sampling edge by
-1.0 ps. The open items with their causes are kept in
+placed cell count (141,769) is 38% over the estimate of about 103,000. The
+open items with their causes are kept in
 ``signoff/pending`` of the repository.

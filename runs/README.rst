@@ -56,7 +56,9 @@ signoff-05                    top         sign-off     -70.5 (17)  --         -8
 cube_link-11-edge-leaves      cube_link   routed       -10.1 (18)  --         -18.1 (18)  --        --   --       --
 cube_router-12-chain-outputs  top         flat timing  --          --         +10.9 (19)  --        --   --       --
 bench-05-survivors            both        mutant draw  -- (20)     --         --          --        --   --       --
-census-02-hold-feeds          both        routed       --          --         --          --        --   --       141,753
+census-02-hold-feeds          both        routed       --          --         --          --        --   141,753  --
+signoff-06                    cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
+signoff-06                    top         sign-off     -70.5 (17)  --         -89.6 (17)  --        0    141,769  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -86,7 +88,8 @@ mutants in all and 19 of 20 in control logic.
 (15) The best of three one-leaf tries at SS, tx window only, from the
 flow's window report on the routed partition; not kept.
 (16) From a clean checkout, the tx window only: signoff-04 at commit
-b672cad, and signoff-05, release 1.0, at commit 9a4b92e. (17) The tx rows through the partition's view ('tool:' rows); flat,
+b672cad, signoff-05, release 1.0, at commit 9a4b92e, and signoff-06,
+release 1.1, at commit 2f73e5b. (17) The tx rows through the partition's view ('tool:' rows); flat,
 -6.6 / -22.8 ps. Cells of both levels.
 (18) The launch leaves cut by edge, from the flow's window report at SS
 on the routed partition, tx window only; not kept. (19) scan_out[1] in

@@ -21,7 +21,7 @@ cube_router,bench_request_flits_per_cycle,2
 cube_router,bench_response_flits_per_cycle,2
 cube_router,bench_response_latency_cycles,4
 cube_router,bench_token_return_cycles,3
-cube_router,cell_area_um2,5596.46
+cube_router,cell_area_um2,5597.63
 cube_router,core_area_um2,78499
 cube_router,die_area_um2,81334.8
 cube_router,excepted_endpoints,814
@@ -34,4 +34,4 @@ cube_router,power_mw,82.4234
 cube_router,setup_slack_ns,-0.07049
 cube_router,synth_cells,25604
 cube_router,timed_endpoints,26510
-cube_router,wire_length_um,544041
+cube_router,wire_length_um,544074
