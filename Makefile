@@ -124,12 +124,12 @@ check-reset:
 
 $(CHECK_DIR)/cube_link_scan.v: FORCE
 	mkdir -p $(CHECK_DIR)
-	NETLIST_LEFS="$(KIT_LEFS)" NETLIST_DEF=$(LINK)/placed.def NETLIST_OUT=$@ \
+	NETLIST_LEFS="$(KIT_LEFS)" NETLIST_DEF=$(LINK)/final.def NETLIST_OUT=$@ \
 	  $(OPENROAD_RUN) $(ROOT)/scripts/write_netlist.tcl
 
 $(CHECK_DIR)/cube_router_scan.v: FORCE
 	mkdir -p $(CHECK_DIR)
-	NETLIST_LEFS="$(ROUTED_LEFS)" NETLIST_DEF=$(TOP)/placed.def NETLIST_OUT=$@ \
+	NETLIST_LEFS="$(ROUTED_LEFS)" NETLIST_DEF=$(TOP)/final.def NETLIST_OUT=$@ \
 	  $(OPENROAD_RUN) $(ROOT)/scripts/write_netlist.tcl
 
 check-scan: $(CHECK_DIR)/cube_link_scan.v $(CHECK_DIR)/cube_router_scan.v

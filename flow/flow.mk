@@ -39,7 +39,7 @@ MACRO_LIBS  := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
 FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
-TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,cts_setup.tcl cts_repair.tcl window_report.tcl)
+TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,cts_setup.tcl cts_repair.tcl scan_restitch.tcl window_report.tcl)
 TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl)
 TOP_ROUTE_SCRIPTS := $(ROOT)/flow/scripts/top_grt_setup.tcl $(ROOT)/tools/pnr/top_grt.tcl
 TOP_DRT_SCRIPTS := $(ROOT)/flow/scripts/top_drt_setup.tcl
@@ -232,6 +232,7 @@ $(LINK)/cts.odb: $(LINK)/cts.hash
 	    || exit 1; \
 	done
 	$(LINK_PICTURE) RUN_LOG_NAME_STEM=cts_picture PICTURE_DEF=$(LINK)/cts.def PICTURE_PNG=$(LINK)/cts.png
+	cp $(LINK_RESULTS)/../../../../reports/asap7/cube_link/base/scan_chains_tree.txt $(LINK)/scan_chains.txt
 	cp $(LINK_RESULTS)/4_cts.odb $@
 
 $(LINK)/grt.hash: $(LINK)/cts.odb FORCE

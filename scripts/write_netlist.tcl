@@ -1,5 +1,5 @@
 # =============================================================================
-# write_netlist.tcl : stitched gate netlist written from a placed DEF
+# write_netlist.tcl : stitched gate netlist written from a DEF of the layout
 # =============================================================================
 
 # Run in OpenROAD with NETLIST_LEFS, NETLIST_DEF and NETLIST_OUT set.

@@ -20,6 +20,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Test nets
 # The tree moves the clock multiplexers that scan_mode drives.
 source [file join [file dirname [info script]] test_nets.tcl]

@@ -89,12 +89,26 @@ foreach clock [all_clocks] {
 delete_clock [all_clocks]
 read_sdc $::env(SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
+# The repair pads endpoints that meet hold narrowly even when none misses
+# the margin, and in this pass it cannot see the functional setup paths: in
+# run cube_link-12 it slowed a shared input buffer and broke a functional
+# setup path by 18 ps. So the pass runs only when shift hold misses the
+# margin at a corner.
 set out [open $report_dir/eco_slack.rpt a]
+set shift_short 0
 foreach corner {slow fast} {
-  puts $out [format "shift  %-5s hold %8s ps" $corner [worst_slack min $corner]]
+  set slack [worst_slack min $corner]
+  puts $out [format "shift  %-5s hold %8s ps" $corner $slack]
+  if {$slack ne "none" && $slack < $::env(ECO_HOLD_MARGIN)} {
+    set shift_short 1
+  }
 }
 close $out
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$shift_short} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+  puts "eco: shift-mode hold meets the margin at both corners, so it is not repaired"
+}
 
 # -----------------------------------------------------------------------------
 # Partition chain outputs
