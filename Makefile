@@ -104,7 +104,7 @@ signoff: final-link views-link final-top
 # -----------------------------------------------------------------------------
 .PHONY: checks check-reset check-scan check-census check-census-bad check-lanes check-lanes-bad \
         check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad \
-        check-shift-cuts check-shift-cuts-bad
+        check-shift-cuts check-shift-cuts-bad report-scan-links report-scan-links-bad
 
 CHECK_DIR    := $(ROOT)/build/checks
 SIGNOFF_LINK ?= $(ROOT)/build/signoff/cube_link
@@ -116,7 +116,7 @@ ROUTED_LEFS  := $(KIT_LEFS) $(LINK)/cube_link.lef
 
 checks: floorplan-check-top check-reset check-scan check-census check-census-bad check-lanes check-lanes-bad \
         check-lanes-top check-lanes-top-bad check-flat check-flat-bad check-clocks check-clocks-bad \
-        check-shift-cuts check-shift-cuts-bad
+        check-shift-cuts check-shift-cuts-bad report-scan-links report-scan-links-bad
 
 check-reset:
 	python3 $(ROOT)/scripts/reset_xcheck.py --work $(CHECK_DIR)/reset_rtl
@@ -266,6 +266,21 @@ check-shift-cuts-bad:
 	mkdir -p $(CHECK_DIR)
 	! $(SHIFT_CUT_RUN) --netlist $(ROOT)/tests/cases/shift_cut_sram_to_si.v --top shift_cut_sram_to_si \
 	  --report $(CHECK_DIR)/shift_cuts_bad.rpt
+
+# Scan links of the signed-off partition by clock leaf and hold buffering
+report-scan-links:
+	mkdir -p $(CHECK_DIR)
+	LINKS_LIBS="$(call CORNER_LIBS,FF)" LINKS_NETLIST=$(SIGNOFF_LINK)/layout/final.v LINKS_TOP=cube_link \
+	  LINKS_REPORT=$(CHECK_DIR)/scan_links.rpt $(STA_RUN) $(ROOT)/scripts/scan_links.tcl
+	cat $(CHECK_DIR)/scan_links.rpt
+
+# The report must fail on a scan input fed through one inverter.
+report-scan-links-bad:
+	mkdir -p $(CHECK_DIR)
+	output=$$(LINKS_LIBS="$(call CORNER_LIBS,FF)" LINKS_NETLIST=$(ROOT)/tests/cases/scan_link_inverted.v \
+	  LINKS_TOP=scan_link_inverted LINKS_REPORT=$(CHECK_DIR)/scan_links_bad.rpt \
+	  $(STA_RUN) $(ROOT)/scripts/scan_links.tcl 2>&1); status=$$?; echo "$$output" | grep scan_links; \
+	  [ $$status -ne 0 ] && grep -q 'f1/SI is fed through an odd number of inverters' <<< "$$output"
 
 # The clock report must fail on a partition flop behind a long branch.
 check-clocks-bad:

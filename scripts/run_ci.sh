@@ -35,6 +35,7 @@ step early-cube_router signoff run signoff/cube_router.toml --early build/flow/c
 step floorplan-check make --no-print-directory floorplan-check
 step floorplan-check-fails-on-bad-input make --no-print-directory floorplan-check-bad
 step view-checks-fail-on-bad-input make --no-print-directory views-bad
+step scan-link-report-fails-on-bad-input make --no-print-directory report-scan-links-bad
 
 echo "ci: ${passed} passed, ${failed} failed"
 for name in "${failures[@]}"; do

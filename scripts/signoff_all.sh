@@ -27,7 +27,8 @@ done
 # long, so their three targets run beside the short checks.
 short_checks=(floorplan-check floorplan-check-bad floorplan-check-top check-reset check-scan
               check-census check-census-bad check-lanes check-lanes-bad check-lanes-top-bad
-              check-flat-bad check-clocks-bad check-shift-cuts check-shift-cuts-bad)
+              check-flat-bad check-clocks-bad check-shift-cuts check-shift-cuts-bad
+              report-scan-links report-scan-links-bad)
 long_checks=(lane-report check-flat check-clocks)
 checks=("${short_checks[@]}" "${long_checks[@]}")
 
