@@ -47,3 +47,12 @@ cube_router-11).
 No chain was restitched and no margin was changed, so the census stays
 at 137.6% of the estimate and is listed under ``census``. The hold buffers
 on register data were not sorted by cause.
+
+4 Later
+=======
+
+Run cube_link-12 sorted the partition's scan links by clock leaf and found
+the reading of section 2 wrong: 1,742 of 3,591 links between two leaves
+carried a buffer, and 38 of 2,224 links inside one leaf. The derated tree
+below the leaves' common buffer, which nominal arrivals do not show, calls
+for them. That run reorders the chains by leaf after the tree is built.
