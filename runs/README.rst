@@ -59,6 +59,11 @@ bench-05-survivors            both        mutant draw  -- (20)     --         --
 census-02-hold-feeds          both        routed       --          --         --          --        --   141,753  --
 signoff-06                    cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
 signoff-06                    top         sign-off     -70.5 (17)  --         -89.6 (17)  --        0    141,769  --
+signoff-07                    cube_link   sign-off     -6.1 (16)   --         -16.2 (16)  --        0    25,011   --
+signoff-07                    top         sign-off     -70.5 (17)  --         -89.6 (17)  --        0    141,769  --
+cube_link-12-leaf-chains      cube_link   routed, ECO  -6.3 (21)   --         -16.1 (21)  --        --   23,414   --
+signoff-08                    cube_link   sign-off     -6.3 (16)   --         -16.1 (16)  --        0    23,414   --
+signoff-08                    top         sign-off     -70.7 (17)  --         -89.9 (17)  --        0    134,738  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -88,12 +93,16 @@ mutants in all and 19 of 20 in control logic.
 (15) The best of three one-leaf tries at SS, tx window only, from the
 flow's window report on the routed partition; not kept.
 (16) From a clean checkout, the tx window only: signoff-04 at commit
-b672cad, signoff-05, release 1.0, at commit 9a4b92e, and signoff-06,
-release 1.1, at commit 2f73e5b. (17) The tx rows through the partition's view ('tool:' rows); flat,
--6.6 / -22.8 ps. Cells of both levels.
+b672cad, signoff-05 (release 1.0) at commit 9a4b92e, signoff-06 (release
+1.1) at commit 2f73e5b, signoff-07 at the same commit on a new machine with
+sign-off 1.6d, and signoff-08 (release 1.2) at commit 6bb9288. (17) The tx
+rows through the partition's view ('tool:' rows); flat, -6.6 / -22.8 ps up
+to signoff-07 and -6.8 / -22.7 ps in signoff-08. Cells of both levels.
 (18) The launch leaves cut by edge, from the flow's window report at SS
 on the routed partition, tx window only; not kept. (19) scan_out[1] in
 shift mode at FF, flat, after its chain delay.
 (20) A bench run with no timing. The top's draw caught 26 of 30 mutants
 in all and 16 of 20 in control logic, and the partition's 29 of 30 and 19
 of 20, as in the release run. Two top survivors are proved harmless.
+(21) Sign-off's slack on the routed partition after its ECO, tx window
+only; the census of both levels counted 134,738 placed cells.

@@ -96,7 +96,15 @@ share of the estimate of 103,000    137.6%                130.8%
 The top's sign-off slack is as before: only its two 'tool:' tx rows miss,
 at -70.7 / -89.9 ps at SS through the partition's views. ``make
 check-scan`` passed on both levels with the reordered chains (four
-partition chains, 1,528 cycles; twenty top chains, 1,941 cycles).
+partition chains, 1,528 cycles; twenty top chains, 1,941 cycles). Flat
+timing met in shift mode at every corner, with hold at +11.5 ps at SS,
++6.8 at TT and +1.2 at FF (+26.1, +14.4 and +8.3 ps in run signoff-07);
+the FF figure is the path from ``u_link0``'s last chain flop to
+``scan_out[1]``. The top's ECO stage no longer pads shift-mode hold,
+since the top's own timing reads that port at +12.6 ps at FF through the
+partition's view; whether that padding is what lowered the flat figure
+was not traced.
+The core_clk groups met flat as before.
 
 5 Not done
 ==========
