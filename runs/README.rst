@@ -64,6 +64,7 @@ signoff-07                    top         sign-off     -70.5 (17)  --         -8
 cube_link-12-leaf-chains      cube_link   routed, ECO  -6.3 (21)   --         -16.1 (21)  --        --   23,414   --
 signoff-08                    cube_link   sign-off     -6.3 (16)   --         -16.1 (16)  --        0    23,414   --
 signoff-08                    top         sign-off     -70.7 (17)  --         -89.9 (17)  --        0    134,738  --
+cube_link-13-compact-leaf     cube_link   routed       -7.8 (22)   --         -16.2 (22)  --        --   --       --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -106,3 +107,6 @@ in all and 16 of 20 in control logic, and the partition's 29 of 30 and 19
 of 20, as in the release run. Two top survivors are proved harmless.
 (21) Sign-off's slack on the routed partition after its ECO, tx window
 only; the census of both levels counted 134,738 placed cells.
+(22) The tx pins at half their pitch and the cluster on one leaf, from
+sign-off's slack on the routed partition before its ECO, tx window only;
+-5.4 / -3.6 ps at TT and -4.8 ps setup at FF; not kept.
