@@ -51,6 +51,10 @@ export IO_PLACER_V          = M5
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.66
+# Buffers that timing-driven placement inserts while the cells are still
+# spread are dropped; the placement's own repair then buffers the placed
+# design (run cube_router-13).
+export GPL_KEEP_OVERFLOW    = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/pin_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

@@ -57,6 +57,10 @@ export IO_PLACER_V          = M5
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
+# Buffers that timing-driven placement inserts while the cells are still
+# spread are dropped; the placement's own repair then buffers the placed
+# design (run cube_router-13).
+export GPL_KEEP_OVERFLOW    = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_buffers.tcl
 export DONT_BUFFER_PORTS    = 1
 export TOP_RX_PIN_BUFFER    = BUFx4f_ASAP7_75t_SL
