@@ -65,6 +65,10 @@ cube_link-12-leaf-chains      cube_link   routed, ECO  -6.3 (21)   --         -1
 signoff-08                    cube_link   sign-off     -6.3 (16)   --         -16.1 (16)  --        0    23,414   --
 signoff-08                    top         sign-off     -70.7 (17)  --         -89.9 (17)  --        0    134,738  --
 cube_link-13-compact-leaf     cube_link   routed       -7.8 (22)   --         -16.2 (22)  --        --   --       --
+cube_router-13-placement-b.   both        routed       --          --         --          --        --   133,032  --
+cube_link-14-edge-compact     cube_link   routed       -5.1 (23)   --         -13.4 (23)  --        --   --       --
+signoff-09                    cube_link   sign-off     -5.1 (23)   --         -13.4 (23)  --        0    22,801   --
+signoff-09                    top         sign-off     -77.0 (17)  --         -88.4 (17)  --        0    130,775  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -110,3 +114,6 @@ only; the census of both levels counted 134,738 placed cells.
 (22) The tx pins at half their pitch and the cluster on one leaf, from
 sign-off's slack on the routed partition before its ECO, tx window only;
 -5.4 / -3.6 ps at TT and -4.8 ps setup at FF; not kept.
+(23) Sign-off's slack, tx window only, -1.1 / -2.3 ps at TT and -0.04 ps
+at FF; run signoff-09 (commit 3b9d4e2) failed at the top and its changes
+were reverted.

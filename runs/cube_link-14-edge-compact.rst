@@ -129,10 +129,11 @@ BUFx6f (commit 894970f), and its figures are those of run signoff-09.
 7 Kept
 ======
 
-The edge leaves on the compact cluster are kept (commit 847d45a), with the
-placement setting of run cube_router-13. The window still misses at every
-corner, by about 1 to 2 ps at TT and 0.04 ps at FF before the release run,
-and its figures in ``signoff/pending`` come from run signoff-09.
+Not kept. The changes went into commit 847d45a with those of run
+cube_router-13 and commit 894970f, and their release run (signoff-09)
+failed at the top on three other items; they were reverted (commit
+1fa8803). The cluster's best figures, from that run, are listed in
+``signoff/pending``.
 
 8 Not checked
 =============

@@ -89,8 +89,8 @@ The partition, on its cluster of release 1.2: 23,414 placed cells fell to
 from 1,024 to 990. Sign-off's tx window before the ECO moved from
 -6.3 / -16.1 to -7.1 / -14.1 ps at SS, from -2.1 / -3.2 to -3.1 / -2.5 ps
 at TT, and stayed -1.2 ps setup at FF; every other item of the slack check
-passed. With four partitions the setting saves about 3,000 cells; it is
-kept with the cluster of run cube_link-14.
+passed. With four partitions the setting saves about 3,000 cells. Both changes
+were reverted after run signoff-09 failed at the top (commit 1fa8803).
 
 5 Also traced
 =============
