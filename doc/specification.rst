@@ -368,8 +368,9 @@ partition leaves                      450 ps, skew 40 ps inside
 top leaves                            450 ps
 ====================================  ==============================
 
-The ``tx_clk`` launch cluster of each link hangs on four leaf buffers under
-one root, the earliest branch of its partition that the skew limit allows. Its latency
+The ``tx_clk`` launch cluster of each link hangs on two leaf buffers, one
+for each launch edge, under one root, the earliest branch of its partition
+that the skew limit allows. Its latency
 from the partition's pin (``P``, at least about 67 ps with the multiplexer)
 counts against the transmit window at the top, section 5.2.
 
@@ -593,13 +594,20 @@ Pin buffer      BUFx3                         BUFx4
 
 The RTL instantiates AO22x2 merges and x1 flops, which the layout scripts
 resize, and the ``tx_clk`` lane's AO22 is rebuilt as the NAND2 pair. The tx
-pins of a link are placed at 1.296 um, so that each lane takes one tile of
-that width under its pin, with its merge cells and pin buffer in the top row
-and its four flops in the four rows below, every tile alike. The cluster
-hangs on four leaves of eight or nine lanes under one root. A lane that
-shares ``tx_clk``'s leaf loses only the leaf's wire to the derate, and one
-on another leaf also loses the two leaf buffers, about 6 ps of the window
-(run cube_link-09).
+pins of a link are placed at 0.648 um, and two lanes share one tile of
+1.296 um under their pins: the two pin buffers in its top row, the merge
+cells in the row below, each lane's cells from the west edge of its half of
+the tile, and the eight launch flops in the eight rows below, alternating
+between the two lanes. ``tx_clk`` shares its tile with ``tx_data[16]``, and
+the cluster spans about 22 um. Every rising-edge launch flop hangs on one
+leaf and every falling-edge flop on another, both under one root. A lane is
+compared with ``tx_clk`` on one edge at a time, so each comparison shares
+the clock path up to its leaf's output, and only the leaf's wires to the two
+flops differ (run cube_link-14). The earlier cluster, one lane to a tile over 42 um on four
+leaves by position, left a lane on another leaf than ``tx_clk``'s with both
+leaf buffers off the common path, about 7 ps of its window at TT (runs
+cube_link-09 and cube_link-13); one leaf for the whole cluster spread the
+lanes by its wire (runs cube_link-10 and cube_link-13).
 
 At the top the partition is one Liberty cell, and OCV then falls on whole
 arcs that include ``P``, so the window would need about 0.2 ``P`` more

@@ -40,7 +40,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
 FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
 TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,cts_setup.tcl cts_repair.tcl scan_restitch.tcl window_report.tcl)
-TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl)
+TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl scan_restitch.tcl)
 TOP_ROUTE_SCRIPTS := $(ROOT)/flow/scripts/top_grt_setup.tcl $(ROOT)/tools/pnr/top_grt.tcl
 TOP_DRT_SCRIPTS := $(ROOT)/flow/scripts/top_drt_setup.tcl
 TOP_FINAL_SCRIPTS := $(ROOT)/flow/scripts/top_final_setup.tcl
@@ -312,6 +312,7 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(TOP_REPORT) RUN_LOG_NAME_STEM=cts_report REPORT_STAGE=4_cts REPORT_SDC=4_cts.sdc REPORT_NAME=cts \
 	  REPORT_CLOCKS=1
 	$(TOP_PICTURE) RUN_LOG_NAME_STEM=cts_picture PICTURE_DEF=$(TOP)/cts.def PICTURE_PNG=$(TOP)/cts.png
+	cp $(TOP_RESULTS)/../../../../reports/asap7/cube_router/base/scan_chains_tree.txt $(TOP)/scan_chains.txt
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
 # -----------------------------------------------------------------------------

@@ -51,6 +51,10 @@ export IO_PLACER_V          = M5
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.66
+# Buffers that timing-driven placement inserts while the cells are still
+# spread are dropped; the placement's own repair then buffers the placed
+# design (run cube_router-13).
+export GPL_KEEP_OVERFLOW    = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/pin_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
@@ -72,10 +76,11 @@ export HOLD_SLACK_MARGIN    = 5
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_setup.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TX_LEAF_BUFFER         = BUFx12f_ASAP7_75t_SL
+# The launch cluster's two leaves, one for each launch edge, and their
+# nets' width on M4 and M5 (cts_setup.tcl)
+export TX_LEAF_BUFFER         = BUFx16f_ASAP7_75t_SL
 export TX_ROOT_BUFFER         = BUFx6f_ASAP7_75t_SL
-export TX_LEAF_COUNT          = 4
-export TX_LEAF_WIDTH          = 2
+export TX_LEAF_WIDTH          = 4
 export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
 export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_link_shift.sdc
 

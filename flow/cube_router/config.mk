@@ -57,11 +57,17 @@ export IO_PLACER_V          = M5
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
+# Buffers that timing-driven placement inserts while the cells are still
+# spread are dropped; the placement's own repair then buffers the placed
+# design (run cube_router-13).
+export GPL_KEEP_OVERFLOW    = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_port_buffers.tcl
 export DONT_BUFFER_PORTS    = 1
 export TOP_RX_PIN_BUFFER    = BUFx4f_ASAP7_75t_SL
 export TOP_TX_PIN_BUFFER    = BUFx4f_ASAP7_75t_SL
-export TOP_TX_CLOCK_PIN_BUFFER = BUFx3_ASAP7_75t_SL
+# tx_clk's buffer above each partition centres the top's lanes on the
+# compact launch cluster (run cube_link-14)
+export TOP_TX_CLOCK_PIN_BUFFER = BUFx6f_ASAP7_75t_SL
 export TOP_RESET_PIN_BUFFER = BUFx2_ASAP7_75t_R
 export POST_RESIZE_TCL      = $(FLOW_SCRIPTS)/top_place_repair.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

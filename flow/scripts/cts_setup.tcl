@@ -4,6 +4,7 @@
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] tx_lanes.tcl]
 
 proc driver_iterm {net} {
@@ -52,11 +53,14 @@ set source_net [[lindex $clock_iterms 0] getNet]
 # -----------------------------------------------------------------------------
 # Leaf buffers
 # -----------------------------------------------------------------------------
-# The cluster spans about 56 um of pins, too far for one leaf net: the far
-# lanes' clock came 11 ps after tx_clk's through the wire alone. It is cut by
-# x into TX_LEAF_COUNT groups of whole lanes, each on a leaf buffer below its
-# middle. The cells are wired before the tree and kept dont_touch, so the
-# tree ends at their root.
+# The clock pins are cut by launch edge: a lane is only ever compared with
+# tx_clk on one edge, so with every rising-edge flop on one leaf and every
+# falling-edge flop on another, each comparison shares its clock path up to
+# the leaf's output. Leaves cut by x (run cube_link-09) left a lane on
+# another leaf than tx_clk's with both leaf buffers off the common path, and
+# one leaf for the whole cluster (runs cube_link-10 and cube_link-13) spread
+# the lanes by its wire. The cells are wired before the tree and kept
+# dont_touch, so the tree ends at their root.
 set rows {}
 foreach row [$block getRows] {
   lappend rows [list [lindex [$row getOrigin] 1] $row]
@@ -72,15 +76,6 @@ proc place_below {inst x row} {
   $inst setPlacementStatus PLACED
 }
 
-# Lanes by x, each with its four clock pins
-set lanes {}
-foreach iterm $clock_iterms {
-  dict lappend lanes [lindex [[$iterm getInst] getLocation] 0] $iterm
-}
-set lane_xs [lsort -integer [dict keys $lanes]]
-
-set count $::env(TX_LEAF_COUNT)
-
 # The leaf and root nets are wide on M4 and M5, so that their wire delay
 # spreads little along the cluster.
 set width $::env(TX_LEAF_WIDTH)
@@ -95,33 +90,37 @@ proc tree_buffer {name master x row} {
   return [list $inst $net]
 }
 
-# Leaves, each below the middle of its lanes
+# Leaves by launch edge (DFFH and DFFL), each below the middle of the
+# cluster, the rising edge's in the first row under it.
 set leaf_master [$db findMaster $::env(TX_LEAF_BUFFER)]
 set nodes {}
-set total [llength $lane_xs]
-for {set group 0} {$group < $count} {incr group} {
-  set xs [lrange $lane_xs [expr {$group * $total / $count}] [expr {($group + 1) * $total / $count - 1}]]
-  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-  lassign [tree_buffer tx_launch_leaf$group $leaf_master $x [lindex $rows 6]] leaf leaf_net
+set edge_groups {}
+foreach iterm $clock_iterms {
+  dict lappend edge_groups [string index [[[$iterm getInst] getMaster] getName] 3] $iterm
+}
+set all_xs [lmap iterm $clock_iterms {lindex [[$iterm getInst] getLocation] 0}]
+set x [expr {([tcl::mathfunc::min {*}$all_xs] + [tcl::mathfunc::max {*}$all_xs]) / 2}]
+set group 0
+foreach edge [lsort [dict keys $edge_groups]] {
+  lassign [tree_buffer tx_launch_leaf$group $leaf_master $x [lindex $rows [expr {$::plan_tx_rows + $group}]]] leaf leaf_net
   set members 0
-  foreach lane_x $xs {
-    foreach iterm [dict get $lanes $lane_x] {
-      $iterm disconnect
-      $iterm connect $leaf_net
-      incr members
-    }
+  foreach iterm [dict get $edge_groups $edge] {
+    $iterm disconnect
+    $iterm connect $leaf_net
+    incr members
   }
   $leaf_net setDoNotTouch 1
   assign_ndr -ndr tx_leaf_rule -net [$leaf_net getName]
   lappend nodes [list $leaf $x]
-  puts "cts_setup: $members launch clock pins on [$leaf getName]"
+  puts "cts_setup: $members launch clock pins (DFF$edge) on [$leaf getName]"
+  incr group
 }
+set count $group
 
-# One root below the cluster's middle drives every leaf, so only the leaf
-# buffer and its wires differ between a lane and tx_clk.
+# One root below the cluster's middle drives both leaves.
 set xs [lmap node $nodes {lindex $node 1}]
 set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-lassign [tree_buffer tx_launch_root [$db findMaster $::env(TX_ROOT_BUFFER)] $x [lindex $rows 7]] root root_net
+lassign [tree_buffer tx_launch_root [$db findMaster $::env(TX_ROOT_BUFFER)] $x [lindex $rows [expr {$::plan_tx_rows + $count}]]] root root_net
 foreach node $nodes {
   [[lindex $node 0] findITerm A] connect $root_net
 }

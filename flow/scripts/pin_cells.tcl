@@ -19,27 +19,43 @@ source [file join [file dirname [info script]] tx_lanes.tcl]
 # -----------------------------------------------------------------------------
 # Launch tiles and their taps
 # -----------------------------------------------------------------------------
-# Each tx lane takes one tile of the tx pin pitch, from the site at or below
-# half a pitch west of its pin. A tap in the cluster's rows moves into the
+# The tx pins are taken in x order, two lanes a tile: a tile starts on the
+# site at or below half a pitch west of its first pin and spans two pitches,
+# and the lane in its west half is slot 0, the other slot 1 (the last tile of
+# an odd count holds one lane). A tap in the cluster's rows moves into the
 # last two sites of the nearest tile, which the tile keeps free, so every
 # tile is placed alike.
-set ::tile_pitch [expr {round($::plan_tx_pitch * $::dbu)}]
+set ::tile_lanes $::plan_tx_tile_lanes
+set ::tile_pitch [expr {round($::plan_tx_pitch * $::dbu) * $::tile_lanes}]
 set tile_site [[[lindex $::pin_rows 0] getSite] getWidth]
 set tile_x0   [[[lindex $::pin_rows 0] getBBox] xMin]
-set ::tile_starts {}
+set tx_pins {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^tx_(data\[|clk$)} [$bterm getName]]} {
     set box [$bterm getBBox]
-    set left [expr {([$box xMin] + [$box xMax]) / 2 - $::tile_pitch / 2}]
-    dict set ::tile_starts [$bterm getName] [expr {$tile_x0 + (($left - $tile_x0) / $tile_site) * $tile_site}]
+    lappend tx_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName]]
   }
 }
-set tile_lefts [lsort -integer [dict values $::tile_starts]]
+set ::tile_starts {}
+set ::tile_slots  {}
+set index 0
+foreach item [lsort -integer -index 0 $tx_pins] {
+  lassign $item x name
+  set slot [expr {$index % $::tile_lanes}]
+  if {$slot == 0} {
+    set left [expr {$x - $::tile_pitch / (2 * $::tile_lanes)}]
+    set start [expr {$tile_x0 + (($left - $tile_x0) / $tile_site) * $tile_site}]
+  }
+  dict set ::tile_starts $name $start
+  dict set ::tile_slots  $name $slot
+  incr index
+}
+set tile_lefts [lsort -integer -unique [dict values $::tile_starts]]
 set cluster_left  [lindex $tile_lefts 0]
 set cluster_right [expr {[lindex $tile_lefts end] + $::tile_pitch}]
 
 set moved 0
-set tap_rows [lmap row [lrange $::pin_rows 0 7] {lindex [$row getOrigin] 1}]
+set tap_rows [lmap row [lrange $::pin_rows 0 [expr {$::plan_tx_rows - 1}]] {lindex [$row getOrigin] 1}]
 foreach inst [$block getInsts] {
   if {![string match TAPCELL* [[$inst getMaster] getName]]} {
     continue
@@ -49,10 +65,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set tile [expr {max(0, min([llength $tile_lefts] - 1, round(double($x - $cluster_left) / $::tile_pitch)))}]
-  # tx_clk's tile is full with its NAND2 pair
-  if {[lindex $tile_lefts $tile] == [dict get $::tile_starts tx_clk]} {
-    set tile [expr {$tile + 1}]
-  }
   set width  [[$inst getMaster] getWidth]
   set status [$inst getPlacementStatus]
   $inst setPlacementStatus PLACED
@@ -64,7 +76,7 @@ puts "pin_cells: $moved taps moved into the launch tiles"
 
 # Fixed cells (taps) of the top rows, as x ranges by row index
 set ::fixed_spans {}
-set lowest [lindex [[lindex $::pin_rows 7] getOrigin] 1]
+set lowest [lindex [[lindex $::pin_rows [expr {$::plan_tx_rows - 1}]] getOrigin] 1]
 foreach inst [$block getInsts] {
   if {![$inst isFixed]} {
     continue
@@ -73,7 +85,7 @@ foreach inst [$block getInsts] {
   if {[$box yMin] < $lowest} {
     continue
   }
-  for {set index 0} {$index < 8} {incr index} {
+  for {set index 0} {$index < $::plan_tx_rows} {incr index} {
     if {[lindex [[lindex $::pin_rows $index] getOrigin] 1] == [$box yMin]} {
       dict lappend ::fixed_spans $index [list [$box xMin] [$box xMax]]
     }
@@ -187,10 +199,15 @@ puts "pin_cells: $captured capture flops at the rx pins"
 # -----------------------------------------------------------------------------
 # Transmit launch cluster
 # -----------------------------------------------------------------------------
-# Merge cell and port buffer in the top row, the four launch flops in the
-# four rows below, in the order of the merge's inputs. Sign-off wants a
-# buffer at every port that switches, so each merge drives its port through
-# an SLVT buffer of its own. tx_clk's is weaker, to delay its edge.
+# In each tile the port buffers take the top row and the merge cells the row
+# below, each lane's cells from the west edge of its half of the tile, so
+# every lane has the same offsets from its pin. The launch flops take the
+# eight rows below, alternating between the slots, in the order of the
+# merge's inputs: slot 0's flops from the tile's west edge and slot 1's
+# ending at its free sites. Sign-off wants a buffer at every port that
+# switches, so each merge drives its port through an SLVT buffer of its own.
+# tx_clk's is weaker, to delay its edge. tx_clk's lane, with its NAND2 pair
+# and last NAND2, is in slot 0, and its last NAND2 sits beside its buffer.
 proc place_in_tile {inst left row_index} {
   set row [lindex $::pin_rows $row_index]
   $inst setOrient [$row getOrient]
@@ -201,6 +218,8 @@ proc place_in_tile {inst left row_index} {
 
 set lane_buffer  [[ord::get_db] findMaster $::env(TX_PORT_BUFFER)]
 set clock_buffer [[ord::get_db] findMaster $::env(TX_CLOCK_PORT_BUFFER)]
+set half [expr {$::tile_pitch / $::tile_lanes}]
+set free [expr {$::tile_pitch - 2 * $tile_site}]
 set launched 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^tx_(data\[|clk$)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
@@ -211,7 +230,6 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set merge [$driver getInst]
-  set x [pin_x $bterm]
   set buffer_master [expr {[$bterm getName] eq "tx_clk" ? $clock_buffer : $lane_buffer}]
 
   regsub -all {\W+} [$bterm getName] _ stem
@@ -223,19 +241,31 @@ foreach bterm [$block getBTerms] {
   $driver connect $merge_net
   [$buffer findITerm A] connect $merge_net
   [$buffer findITerm Y] connect [$bterm getNet]
-  # Merge cells and buffer side by side in the top row, one flop a row below
+
   lassign [tx_lane_cells $merge] merges flops
   set tile [dict get $::tile_starts [$bterm getName]]
-  set left $tile
-  foreach inst [concat $merges [list $buffer]] {
-    place_in_tile $inst $left 0
-    set left [expr {$left + [[$inst getMaster] getWidth]}]
+  set slot [dict get $::tile_slots  [$bterm getName]]
+  set left [expr {$tile + $slot * $half}]
+  if {[llength $merges] > 1 && $slot != 0} {
+    error "pin_cells: [$bterm getName] has a merge of [llength $merges] cells in slot $slot"
   }
-
-  set row_index 1
+  # Port buffer in the top row, with tx_clk's last NAND2 beside it
+  place_in_tile $buffer $left 0
+  set cursor [expr {$left + [[$buffer getMaster] getWidth]}]
+  if {[llength $merges] > 1} {
+    place_in_tile [lindex $merges end] $cursor 0
+    set merges [lrange $merges 0 end-1]
+  }
+  set cursor $left
+  foreach inst $merges {
+    place_in_tile $inst $cursor 1
+    set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
+  }
+  set row_index [expr {2 + $slot}]
   foreach flop $flops {
-    place_in_tile $flop $tile $row_index
-    incr row_index
+    set width [[$flop getMaster] getWidth]
+    place_in_tile $flop [expr {$slot == 0 ? $tile : $tile + $free - $width}] $row_index
+    incr row_index $::tile_lanes
     incr launched
   }
 }

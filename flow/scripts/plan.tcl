@@ -15,9 +15,14 @@ set ::plan_top_margin     2.16
 set ::plan_macro_halo     2.16
 set ::plan_lane_pairs     4
 
-# Pitch of a link's 33 tx pins: one launch tile a lane, on both the M5 track
-# and the site grid (27 tracks, 24 sites), so every tile is alike.
-set ::plan_tx_pitch       1.296
+# Pitch of a link's 33 tx pins. Two lanes share one launch tile of two
+# pitches (1.296 um, 24 sites and 27 M5 tracks), so that the cluster spans
+# about 22 um; each pin keeps the M5 track nearest its place, within half a
+# track. The tile's rows, top first: the port buffers, the merges, then the
+# two lanes' eight launch flops, alternating.
+set ::plan_tx_pitch       0.648
+set ::plan_tx_tile_lanes  2
+set ::plan_tx_rows        10
 set ::plan_retry_master   fakeram_256x128
 set ::plan_tag_master     fakeregfile_128x64
 set ::plan_link_master    cube_link

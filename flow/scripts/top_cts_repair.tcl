@@ -252,6 +252,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+# As in the partition: the chains were stitched by place before the tree, and
+# a link between two leaves asks for a hold buffer against the derate below
+# their common buffer.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# -----------------------------------------------------------------------------
 # Test nets
 # -----------------------------------------------------------------------------
 # The inverted scan_mode net reaches both clock multiplexers and the reset
