@@ -58,6 +58,9 @@ export GPL_KEEP_OVERFLOW    = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/pin_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+# One buffer at each test port, ahead of the repaired scan_en tree (run
+# signoff-09: the pin met 20.5 fF, and the top broke its slew limit)
+export TEST_PORT_BUFFER     = BUFx4f_ASAP7_75t_R
 export TX_PORT_BUFFER       = BUFx3_ASAP7_75t_SL
 export TX_CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_SL
 export TX_DATA_FALL_FLOP    = DFFLQNx2_ASAP7_75t_SL
