@@ -102,7 +102,10 @@ export SHIFT_HOLD_MARGIN      = 10
 # -----------------------------------------------------------------------------
 export ECO_SETUP_MARGIN       = 0
 export ECO_HOLD_MARGIN        = 5
-export ECO_CHAIN_DELAY        = BUFx2_ASAP7_75t_R
+# The chain-end delay is sized through the partition's view, which read the
+# path 11 ps better than flat timing; with BUFx2 flat shift hold missed by
+# 5.2 ps at SS (run signoff-09). HB1xp67 adds about 40 ps there.
+export ECO_CHAIN_DELAY        = HB1xp67_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Routing and GDS
