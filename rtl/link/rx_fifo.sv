@@ -165,8 +165,26 @@ module rx_fifo (
   assign fifo_valid = fifo_count != 4'd0;
   assign fifo_flit  = entry[read_pointer[2:0]];
 
+  // The count is judged only after the read side has been held in reset for
+  // 15 clocks in a row, long enough for the clear to pass the synchronizers
+  // to the write side and back. From a random start the pointers, the
+  // synchronizer stages and the reset flags hold any value until then, and a
+  // reset of a clock or two can come from those stages alone: a gate-level
+  // run from a random start failed here at the first clock edges. Nothing
+  // but the check reads these registers.
+  logic [3:0] read_reset_cycles = 4'd0;
+  logic       read_reset_seen   = 1'b0;
+
   always_ff @(posedge core_clk) begin
     if (!read_reset) begin
+      read_reset_cycles <= 4'd0;
+    end else if (read_reset_cycles != 4'd15) begin
+      read_reset_cycles <= read_reset_cycles + 4'd1;
+    end
+    if (read_reset_cycles == 4'd15) begin
+      read_reset_seen <= 1'b1;
+    end
+    if (read_reset_seen && !read_reset) begin
       assert (write_count <= 4'd8);
     end
   end
