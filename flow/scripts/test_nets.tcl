@@ -23,7 +23,7 @@ proc buffer_test_port {name} {
   set net   [$bterm getNet]
   set sinks [$net getITerms]
   if {[llength $sinks] == 1
-      && [string match BUF* [[[lindex $sinks 0] getInst] getMaster] getName]]} {
+      && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
     return 0
   }
   set master [[ord::get_db] findMaster $::env(TEST_PORT_BUFFER)]
