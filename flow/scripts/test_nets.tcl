@@ -20,6 +20,11 @@ proc buffer_test_port {name} {
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     return 0
   }
+  # A later call finds the buffer by its name, since the repairs may resize
+  # it, to a delay cell among others.
+  if {[$block findInst ${name}_port_buffer] ne "NULL"} {
+    return 0
+  }
   set net   [$bterm getNet]
   set sinks [$net getITerms]
   if {[llength $sinks] == 1
