@@ -96,6 +96,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
 export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_router_shift.sdc
 export SHIFT_HOLD_MARGIN      = 10
+# An input port's buffer farther than this from its pin (um) moves beside it
+# once the chains are reordered: the scan_in buffers and a few others, 150 to
+# 440 um away (run signoff-10)
+export TOP_PORT_BUFFER_REACH  = 150
 
 # -----------------------------------------------------------------------------
 # Timing ECO

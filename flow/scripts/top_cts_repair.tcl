@@ -260,6 +260,53 @@ report_worst_slack -min
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # -----------------------------------------------------------------------------
+# Input port buffers back at their pins
+# -----------------------------------------------------------------------------
+# The net from an input port to its buffer is held, so no repair touches it,
+# yet placement pulls the buffer toward its loads. The scan_in buffers, whose
+# chains start across the die from their pins, lay up to 440 um from them,
+# and scan_in[13]'s wire broke the slew limit at its buffer (0.437 ns
+# against 0.32 at SS, run signoff-10). Each buffer farther from its pin than
+# TOP_PORT_BUFFER_REACH moves beside it, so the long wire lies behind the
+# buffer, where the repairs below see it; the final legalization places it.
+proc pull_port_buffers {reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set core  [$block getCoreArea]
+  set pulled 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![$net isDoNotTouch]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {[$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set px  [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py  [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $px) + abs($y - $py) <= $reach} {
+      continue
+    }
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation \
+      [expr {max([$core xMin], min($px - $width / 2, [$core xMax] - $width))}] \
+      [expr {max([$core yMin], min($py - $height / 2, [$core yMax] - $height))}]
+    puts "top_cts_repair: [$bterm getName]'s buffer [$inst getName] moved to its pin"
+    incr pulled
+  }
+  return $pulled
+}
+puts "top_cts_repair: [pull_port_buffers $::env(TOP_PORT_BUFFER_REACH)] input port buffers moved back to their pins"
+
+# -----------------------------------------------------------------------------
 # Test nets
 # -----------------------------------------------------------------------------
 # The inverted scan_mode net reaches both clock multiplexers and the reset
