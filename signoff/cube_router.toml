@@ -5,6 +5,11 @@
 include = "signoff/cube_router.limits.toml"
 design  = "design.json"
 
+# The shift mode's timing audit took 59 minutes of the 60 that the default
+# allows at this size in run signoff-09, and ran out in run signoff-10 with
+# other work on the machine; every time-out is doubled.
+patience = 6
+
 [files]
 synth = "build/flow/cube_router/synth.v"
 def   = "build/flow/cube_router/final.def"
