@@ -66,6 +66,7 @@ set port_rules {
   {^(input|output)\d+$}
   {^(rx|tx)_(data\d*_\d+|clk\d*)_buffer$}
   {^rx_rst_n\d+_buffer$}
+  {^scan_(en|mode)_port_buffer$}
 }
 # The resizer's names. Its remapped gates replace synthesized ones, and are
 # counted here with the buffers because repair made them.
