@@ -94,12 +94,12 @@ R11   A tag macro's Liberty       minor     Macro clocks are gated by   fixed; p
       clocks running, against               analysis carries the        both levels (run
       the 2 mW of the IR basis.             larger of the basis and     signoff-01); the top
                                             the workload's figure       carries the basis on
-                                            (section 4).                each SRAM, 1.10%
-                                                                        (run signoff-08)
+                                            (section 4).                each SRAM, 1.57%
+                                                                        (run signoff-11)
 R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed for the merge;
       one input depends on the              arcs have fixed             the window is still
-      state of the other, and               conditions, and the window  open by 6.3 ps at SS
-      ``tx_clk`` alternates                 of each edge is derived     (run signoff-08)
+      state of the other, and               conditions, and the window  open by 5.0 ps at SS
+      ``tx_clk`` alternates                 of each edge is derived     (run signoff-11)
       between those states, so              from Liberty (section
       data minus clock misses               5.2).
       the window once OCV is

@@ -69,6 +69,11 @@ cube_router-13-placement-b.   both        routed       --          --         --
 cube_link-14-edge-compact     cube_link   routed       -5.1 (23)   --         -13.4 (23)  --        --   --       --
 signoff-09                    cube_link   sign-off     -5.1 (23)   --         -13.4 (23)  --        0    22,801   --
 signoff-09                    top         sign-off     -77.0 (17)  --         -88.4 (17)  --        0    130,775  --
+cube_link-15-lane-spread      cube_link   routed       -3.6 (24)   --         -15.6 (24)  --        --   --       --
+signoff-10                    cube_link   sign-off     -5.0 (25)   --         -13.4 (25)  --        0    22,953   --
+signoff-10                    top         sign-off     -77.6 (17)  --         -89.5 (17)  --        0    --       --
+signoff-11                    cube_link   sign-off     -5.0 (26)   --         -13.4 (26)  --        0    22,953   --
+signoff-11                    top         sign-off     -77.6 (17)  --         -89.5 (17)  --        0    131,298  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -117,3 +122,10 @@ sign-off's slack on the routed partition before its ECO, tx window only;
 (23) Sign-off's slack, tx window only, -1.1 / -2.3 ps at TT and -0.04 ps
 at FF; run signoff-09 (commit 3b9d4e2) failed at the top and its changes
 were reverted.
+(24) Rising-edge data flops at DFFHQNx2, sign-off's slack, tx window
+only; TT setup met, -2.1 ps hold, FF met; not kept.
+(25) Commit ea76be2; tx window only, -0.6 / -2.1 ps at TT and met at FF.
+The top failed on one scan_in buffer's slew and a timing audit's time-out;
+not kept. (26) Release 1.3, commit 15433dc, from a clean checkout; tx
+window only, -0.6 / -2.1 ps at TT and met at FF; flat, the top's tx window
+misses by -9.1 / -16.8 ps at SS.
