@@ -106,10 +106,19 @@ export TOP_PORT_BUFFER_REACH  = 150
 # -----------------------------------------------------------------------------
 export ECO_SETUP_MARGIN       = 0
 export ECO_HOLD_MARGIN        = 5
-# The chain-end delay is sized through the partition's view, which read the
-# path 11 ps better than flat timing; with BUFx2 flat shift hold missed by
-# 5.2 ps at SS (run signoff-09). HB1xp67 adds about 40 ps there.
+# Each partition chain end gets a delay cell ahead of its scan_out port
+# buffer. The partition's timing view has no scan clock arc, so neither the
+# ECO nor sign-off's top run times these ports in shift mode; flat timing
+# does. With BUFx2 flat shift hold missed by 5.2 ps at SS (run signoff-09);
+# HB1xp67 adds about 8 ps over BUFx2 there (run signoff-11).
 export ECO_CHAIN_DELAY        = HB1xp67_ASAP7_75t_R
+# Chain 3 of u_link0 runs on its rx_clk tree, about 390 ps ahead of the mean
+# scan_clk arrival that the tester's strobe is referred to, and its port is
+# the nearest to the west edge: flat shift-mode hold at SS missed there by
+# 11.7 ps with HB1xp67 (run signoff-11). Swapped in the timer on that run's
+# flat netlist, HB3xp67 gives +23.7 ps at SS and +28.9 at FF, and the port's
+# functional setup slack flat at SS goes from 401.6 to 353.4 ps.
+export ECO_CHAIN_DELAY_PORTS  = scan_out[3]=HB3xp67_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Routing and GDS

@@ -113,11 +113,12 @@ if {$shift_short} {
 # -----------------------------------------------------------------------------
 # Partition chain outputs
 # -----------------------------------------------------------------------------
-# A partition's timing view is written in functional mode, so the top cannot
-# see that the partition's last chain flop is clocked through its own scan
-# clock path in shift mode. Flat timing put one such port 1 ps short of the
-# tester's hold, where this session read 5 ps to spare. Each scan output that
-# a partition drives gets one delay buffer ahead of its port buffer.
+# A partition's timing view is written in functional mode and has no arc
+# from its scan clock, so in shift mode the top times no path from the
+# partition's last chain flop to its scan output; flat timing does, and put
+# such ports short of the tester's hold (runs signoff-09 and signoff-11).
+# Each scan output that a partition drives gets one delay cell ahead of its
+# port buffer.
 proc chain_source {iterm} {
   set inst [$iterm getInst]
   while {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -140,12 +141,31 @@ proc chain_source {iterm} {
   return $inst
 }
 
+# A port that flat timing finds short gets a longer delay cell of its own,
+# named in ECO_CHAIN_DELAY_PORTS as port=cell. An entry that names no port,
+# no cell, or a port that no partition chain ends on stops the stage.
+set port_masters {}
+if {[info exists ::env(ECO_CHAIN_DELAY_PORTS)]} {
+  foreach pair $::env(ECO_CHAIN_DELAY_PORTS) {
+    lassign [split $pair =] port cell
+    set master [[ord::get_db] findMaster $cell]
+    if {$port eq "" || $master eq "NULL" || [$block findBTerm $port] eq "NULL"} {
+      error "eco: ECO_CHAIN_DELAY_PORTS entry '$pair' names no port or no cell"
+    }
+    dict set port_masters $port $master
+  }
+}
+
 set delayed 0
 if {[info exists ::env(ECO_CHAIN_DELAY)] && $::env(ECO_CHAIN_DELAY) ne ""} {
-  set delay_master [[ord::get_db] findMaster $::env(ECO_CHAIN_DELAY)]
+  set default_master [[ord::get_db] findMaster $::env(ECO_CHAIN_DELAY)]
   foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} {
       continue
+    }
+    set delay_master $default_master
+    if {[dict exists $port_masters [$bterm getName]]} {
+      set delay_master [dict get $port_masters [$bterm getName]]
     }
     set port_driver "NULL"
     foreach iterm [[$bterm getNet] getITerms] {
@@ -172,8 +192,13 @@ if {[info exists ::env(ECO_CHAIN_DELAY)] && $::env(ECO_CHAIN_DELAY) ne ""} {
     lassign [$port_buffer getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    puts "eco: [$bterm getName] delayed by [$delay_master getName]"
+    dict unset port_masters [$bterm getName]
     incr delayed
   }
+}
+if {[dict size $port_masters]} {
+  error "eco: ECO_CHAIN_DELAY_PORTS names ports that no partition chain ends on: [dict keys $port_masters]"
 }
 puts "eco: $delayed partition chain outputs delayed"
 
