@@ -67,6 +67,7 @@ set port_rules {
   {^(rx|tx)_(data\d*_\d+|clk\d*)_buffer$}
   {^rx_rst_n\d+_buffer$}
   {^scan_(en|mode)_port_buffer$}
+  {^tx_(data_\d+|clk)_feedback\d$}
 }
 # The resizer's names. Its remapped gates replace synthesized ones, and are
 # counted here with the buffers because repair made them.

@@ -65,10 +65,17 @@ export TX_PORT_BUFFER       = BUFx3_ASAP7_75t_SL
 export TX_CLOCK_PORT_BUFFER = BUFx4_ASAP7_75t_SL
 export TX_DATA_FALL_FLOP    = DFFLQNx2_ASAP7_75t_SL
 export TX_DATA_MERGE        = AO22x1_ASAP7_75t_SL
-export TX_CLOCK_RISE_FLOP   = DFFHQNx3_ASAP7_75t_SL
+# Each launch flop's QN drives its merge and one feedback buffer, which
+# alone drives the flop's next-state logic: synthesis had given the lanes'
+# QN nets one or two gates of different kinds, placed anywhere, and their
+# loads spread the lanes' centres (run cube_link-16)
+export TX_FEEDBACK_BUFFER   = HB1xp67_ASAP7_75t_R
+# tx_clk's lane, centred on the data lanes once their loads are alike: a
+# weaker rising flop and last NAND2 than before (run cube_link-16)
+export TX_CLOCK_RISE_FLOP   = DFFHQNx2_ASAP7_75t_SL
 export TX_CLOCK_FALL_FLOP   = DFFLQNx3_ASAP7_75t_SL
 export TX_CLOCK_NAND_FIRST  = NAND2x1_ASAP7_75t_SL
-export TX_CLOCK_NAND_LAST   = NAND2xp5_ASAP7_75t_SL
+export TX_CLOCK_NAND_LAST   = NAND2xp33_ASAP7_75t_SL
 export TNS_END_PERCENT      = 100
 export SKIP_REPORT_METRICS  = 1
 export HOLD_SLACK_MARGIN    = 5

@@ -208,6 +208,8 @@ puts "pin_cells: $captured capture flops at the rx pins"
 # switches, so each merge drives its port through an SLVT buffer of its own.
 # tx_clk's is weaker, to delay its edge. tx_clk's lane, with its NAND2 pair
 # and last NAND2, is in slot 0, and its last NAND2 sits beside its buffer.
+# With TX_FEEDBACK_BUFFER set, each slot's four feedback buffers take a row
+# of its own under the flops.
 proc place_in_tile {inst left row_index} {
   set row [lindex $::pin_rows $row_index]
   $inst setOrient [$row getOrient]
@@ -221,6 +223,14 @@ set clock_buffer [[ord::get_db] findMaster $::env(TX_CLOCK_PORT_BUFFER)]
 set half [expr {$::tile_pitch / $::tile_lanes}]
 set free [expr {$::tile_pitch - 2 * $tile_site}]
 set launched 0
+set fed 0
+set feedback_master "NULL"
+if {[info exists ::env(TX_FEEDBACK_BUFFER)] && $::env(TX_FEEDBACK_BUFFER) ne ""} {
+  set feedback_master [[ord::get_db] findMaster $::env(TX_FEEDBACK_BUFFER)]
+  if {$feedback_master eq "NULL"} {
+    error "pin_cells: no cell $::env(TX_FEEDBACK_BUFFER)"
+  }
+}
 foreach bterm [$block getBTerms] {
   if {![regexp {^tx_(data\[|clk$)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
     continue
@@ -243,6 +253,7 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm Y] connect [$bterm getNet]
 
   lassign [tx_lane_cells $merge] merges flops
+  set lane_merges $merges
   set tile [dict get $::tile_starts [$bterm getName]]
   set slot [dict get $::tile_slots  [$bterm getName]]
   set left [expr {$tile + $slot * $half}]
@@ -268,7 +279,45 @@ foreach bterm [$block getBTerms] {
     incr row_index $::tile_lanes
     incr launched
   }
+
+  # Each launch flop's QN drives its merge input and one feedback buffer,
+  # which alone drives the next-state logic that synthesis made for that
+  # flop. Every QN net then has the same two pins at the same offsets in
+  # every lane, where synthesis had left each a different gate or two, placed
+  # anywhere. The buffers take the slot's own row under the flops, from the
+  # same edge as the slot's flops.
+  if {$feedback_master ne "NULL"} {
+    set width [$feedback_master getWidth]
+    set row_index [expr {$::plan_tx_rows - $::tile_lanes + $slot}]
+    set cursor [expr {$slot == 0 ? $tile : $tile + $free - [llength $flops] * $width}]
+    set index 0
+    foreach flop $flops {
+      set net [[$flop findITerm QN] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $lane_merges [$iterm getInst]] < 0} {
+          lappend loads $iterm
+        }
+      }
+      if {![llength $loads] || [llength [$net getBTerms]]} {
+        error "pin_cells: [$flop getName] has no next-state load on its QN, or drives a port"
+      }
+      set feedback [odb::dbInst_create $block $feedback_master ${stem}_feedback$index]
+      set feedback_net [odb::dbNet_create $block ${stem}_next$index]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $feedback_net
+      }
+      [$feedback findITerm A] connect $net
+      [$feedback findITerm Y] connect $feedback_net
+      $net setDoNotTouch 1
+      place_in_tile $feedback $cursor $row_index
+      set cursor [expr {$cursor + $width}]
+      incr index
+      incr fed
+    }
+  }
 }
-puts "pin_cells: $launched launch flops at the tx pins"
+puts "pin_cells: $launched launch flops at the tx pins, $fed of them with a feedback buffer"
 
 place_wanted

@@ -23,6 +23,11 @@ set ::plan_lane_pairs     4
 set ::plan_tx_pitch       0.648
 set ::plan_tx_tile_lanes  2
 set ::plan_tx_rows        10
+# With a feedback buffer behind each launch flop (TX_FEEDBACK_BUFFER), each
+# slot's four take one more row under the flops.
+if {[info exists ::env(TX_FEEDBACK_BUFFER)] && $::env(TX_FEEDBACK_BUFFER) ne ""} {
+  incr ::plan_tx_rows $::plan_tx_tile_lanes
+}
 set ::plan_retry_master   fakeram_256x128
 set ::plan_tag_master     fakeregfile_128x64
 set ::plan_link_master    cube_link
