@@ -586,10 +586,11 @@ FF, and gives up SS. Its cells are listed below.
 ==============  ============================  ====================================
 Cell            Data lane                     ``tx_clk`` lane
 ==============  ============================  ====================================
-Rising flops    DFFHQNx1                      DFFHQNx3
+Rising flops    DFFHQNx1                      DFFHQNx2
 Falling flops   DFFLQNx2                      DFFLQNx3
-Merge           AO22x1                        NAND2x1 pair into NAND2xp5
+Merge           AO22x1                        NAND2x1 pair into NAND2xp33
 Pin buffer      BUFx3                         BUFx4
+Feedback        HB1xp67 behind each flop      HB1xp67 behind each flop
 ==============  ============================  ====================================
 
 The RTL instantiates AO22x2 merges and x1 flops, which the layout scripts
@@ -597,9 +598,13 @@ resize, and the ``tx_clk`` lane's AO22 is rebuilt as the NAND2 pair. The tx
 pins of a link are placed at 0.648 um, and two lanes share one tile of
 1.296 um under their pins: the two pin buffers in its top row, the merge
 cells in the row below, each lane's cells from the west edge of its half of
-the tile, and the eight launch flops in the eight rows below, alternating
-between the two lanes. ``tx_clk`` shares its tile with ``tx_data[16]``, and
-the cluster spans about 22 um. Every rising-edge launch flop hangs on one
+the tile, the eight launch flops in the eight rows below, alternating
+between the two lanes, and under them each lane's four feedback buffers in
+a row of its own. A launch flop's QN drives only its merge input and its
+feedback buffer, which drives the flop's next-state logic, so every QN net
+carries the same two pins at the same offsets (run cube_link-16).
+``tx_clk`` shares its tile with ``tx_data[16]``, and the cluster spans
+about 22 um. Every rising-edge launch flop hangs on one
 leaf and every falling-edge flop on another, both under one root. A lane is
 compared with ``tx_clk`` on one edge at a time, so each comparison shares
 the clock path up to its leaf's output, and only the leaf's wires to the two
