@@ -200,7 +200,7 @@ class Tracer:
                 net = bits(module, pins["SI"])[0]
             elif re.match(r"^(BUF|HB)", master):
                 net = bits(module, pins["A"])[0]
-            elif re.match(r"^INV", master):
+            elif re.match(r"^(INV|CKINVDC)", master):
                 path.append(("invert", prefix + instance, None))
                 net = bits(module, pins["A"])[0]
             else:
