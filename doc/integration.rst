@@ -328,8 +328,8 @@ GDS                    KLayout      top cell name, no empty cell, the
 10 Measured figures
 ===================
 
-The figures below are those of release 1.3, from run signoff-11 on the
-layouts of that run (commit 15433dc), measured flat on both netlists with sign-off's parasitics
+The figures below are those of release 1.4, from run signoff-13 on the
+layouts of that run (commit db9bb64), measured flat on both netlists with sign-off's parasitics
 unless sign-off is named. Timing carries 5% derates and the
 specification's uncertainty. Figures near the SRAMs are estimates, since
 their views are typical only.
@@ -337,19 +337,19 @@ their views are typical only.
 ==================================  ===========================================  ==================
 Figure                              Value                                        Source
 ==================================  ===========================================  ==================
-core_clk insertion, both levels     424.0 ps at SS, against 595 ps               make check-clocks
-core_clk sink spread, no derates    63.2 ps at SS                                make check-clocks
-rx_clk insertion and spread         157.3 ps and 5.5 ps at SS                    make check-clocks
-core_clk register skew, derates     92.7 ps setup, 92.5 ps hold at SS, with      make check-clocks
+core_clk insertion, both levels     423.9 ps at SS, against 595 ps               make check-clocks
+core_clk sink spread, no derates    58.6 ps at SS                                make check-clocks
+rx_clk insertion and spread         159.2 ps and 6.3 ps at SS                    make check-clocks
+core_clk register skew, derates     94.8 ps setup, 85.2 ps hold at SS, with      make check-clocks
                                     the reconvergence credit, against 100 ps
-tx window, top pins, 128 lanes      -9.1 ps setup, -16.8 ps hold at SS;          make lane-report
-                                    -2.3 and -2.7 ps at TT; -0.7 ps setup at
-                                    FF, hold met
-rx window, top pins, 128 lanes      met by 124.8 ps setup and 102.6 ps hold at   make lane-report
-                                    SS, 162.7 and 135.8 ps at FF
-static IR drop at the top           1.57% of VDD with each SRAM's full-rate      sign-off ir
+tx window, top pins, 128 lanes      -6.9 ps setup, -17.4 ps hold at SS;          make lane-report
+                                    -1.6 and -2.7 ps at TT; met at FF by
+                                    0.7 ps setup and 2.7 ps hold
+rx window, top pins, 128 lanes      met by 124.7 ps setup and 105.7 ps hold at   make lane-report
+                                    SS, 163.6 and 132.9 ps at FF
+static IR drop at the top           1.51% of VDD with each SRAM's full-rate      sign-off ir
                                     basis, against the top's 2% share
-static IR drop in a partition       0.27% of VDD, against its 1% share           sign-off ir
+static IR drop in a partition       0.26% of VDD, against its 1% share           sign-off ir
 ==================================  ===========================================  ==================
 
 The host ports carry 420 ps of input delay and 375 ps of output delay in
@@ -360,11 +360,11 @@ edge and samples every output within 3 ns before the next (section 7).
 11 Known misses
 ===============
 
-The transmit window misses at every corner, as listed above and per lane in
+The transmit window misses at SS and TT, as listed above and per lane in
 ``doc/lane_report.rst``. The chip must budget the tx skew from that report,
 not from the Liberty models, and the block is not signed off on it. The
-placed cell count (131,298) is 27.5% over the estimate of about 103,000. In shift
-mode at SS, ``scan_out[3]`` misses the tester's hold by 11.7 ps in flat
+placed cell count (129,348) is 25.6% over the estimate of about 103,000. In shift
+mode at SS, ``scan_out[3]`` misses the tester's hold by 0.03 ps in flat
 timing, so a tester that samples it at the edge needs that much more hold
 at SS, or the output sampled at TT or FF. The
 open items with their causes are kept in

@@ -74,6 +74,11 @@ signoff-10                    cube_link   sign-off     -5.0 (25)   --         -1
 signoff-10                    top         sign-off     -77.6 (17)  --         -89.5 (17)  --        0    --       --
 signoff-11                    cube_link   sign-off     -5.0 (26)   --         -13.4 (26)  --        0    22,953   --
 signoff-11                    top         sign-off     -77.6 (17)  --         -89.5 (17)  --        0    131,298  --
+cube_link-16-feedback         cube_link   routed       -3.1 (27)   --         -14.1 (27)  --        --   --       --
+signoff-12                    cube_link   sign-off     -5.0 (28)   --         -13.4 (28)  --        0    22,953   --
+signoff-12                    top         sign-off     -77.6 (17)  --         -89.5 (17)  --        0    131,298  --
+signoff-13                    cube_link   sign-off     -3.1 (29)   --         -14.1 (29)  --        0    22,741   --
+signoff-13                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,348  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -129,3 +134,12 @@ The top failed on one scan_in buffer's slew and a timing audit's time-out;
 not kept. (26) Release 1.3, commit 15433dc, from a clean checkout; tx
 window only, -0.6 / -2.1 ps at TT and met at FF; flat, the top's tx window
 misses by -9.1 / -16.8 ps at SS.
+(27) A feedback buffer behind every launch flop and tx_clk's lane centred
+again, sign-off's slack before the ECO, tx window only; TT setup met and
+-1.2 ps hold, FF met. (28) Commit 575d227, the chain-end delay of
+scan_out[3] at HB3xp67; the layouts of release 1.3 otherwise, flat
+shift-mode hold +24.1 ps at SS; not a release. (29) Release 1.4, commit
+db9bb64, from a clean checkout with four threads; tx window only, TT setup
+met and -1.2 ps hold, FF met; flat, the top's tx window misses by -6.9 /
+-17.4 ps at SS and -1.6 / -2.7 ps at TT and meets at FF, and shift-mode
+hold misses by 0.03 ps at SS.
