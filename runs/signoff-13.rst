@@ -86,7 +86,9 @@ is clocked 21 ps earlier than in release 1.3 and its rising path is the
 worst now, so the margin that the timer swap of run signoff-11 gave is
 gone. The delay cell is chosen from flat timing by hand, for the layout of
 that run; choosing it from flat timing of the layout at hand is not done.
-It is listed under ``flat_timing``.
+``HB4xp67``, swapped in the timer on this run's flat netlist, gives
++17.8 ps at SS; it was not built. The miss is listed under
+``flat_timing``.
 
 The tx window misses at SS at both levels and at TT by 1.2 ps (partition)
 and 1.6 / 2.7 ps (top flat), as listed.
