@@ -117,8 +117,13 @@ export ECO_CHAIN_DELAY        = HB1xp67_ASAP7_75t_R
 # the nearest to the west edge: flat shift-mode hold at SS missed there by
 # 11.7 ps with HB1xp67 (run signoff-11). Swapped in the timer on that run's
 # flat netlist, HB3xp67 gives +23.7 ps at SS and +28.9 at FF, and the port's
-# functional setup slack flat at SS goes from 401.6 to 353.4 ps.
-export ECO_CHAIN_DELAY_PORTS  = scan_out[3]=HB3xp67_ASAP7_75t_R
+# functional setup slack flat at SS goes from 401.6 to 353.4 ps. HB3xp67
+# gave +24.1 ps on the partition of run signoff-12, but the partition of
+# run signoff-13 launches that chain's end 21 ps earlier and the path
+# missed by 0.03 ps; HB4xp67, swapped in the timer on run signoff-13's
+# flat netlist, gives +17.8 ps there and takes 30 ps more of the port's
+# shift-mode setup slack (6,941 ps).
+export ECO_CHAIN_DELAY_PORTS  = scan_out[3]=HB4xp67_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Routing and GDS
