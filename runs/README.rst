@@ -79,6 +79,7 @@ signoff-12                    cube_link   sign-off     -5.0 (28)   --         -1
 signoff-12                    top         sign-off     -77.6 (17)  --         -89.5 (17)  --        0    131,298  --
 signoff-13                    cube_link   sign-off     -3.1 (29)   --         -14.1 (29)  --        0    22,741   --
 signoff-13                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,348  --
+cube_link-17-leaf-trunk       cube_link   probe        -3.1 (30)   --         -14.1 (30)  --        --   --       --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -143,3 +144,7 @@ db9bb64, from a clean checkout with four threads; tx window only, TT setup
 met and -1.2 ps hold, FF met; flat, the top's tx window misses by -6.9 /
 -17.4 ps at SS and -1.6 / -2.7 ps at TT and meets at FF, and shift-mode
 hold misses by 0.03 ps at SS.
+(30) Probes on release 1.4's layouts, no layout built: per-lane setup
+and hold sums of the tx window (partition alone at SS, TT and FF, the top
+flat at TT), the launch leaves' arrivals, and the leaf wires, whose M4
+trunk is drawn at the default width.
