@@ -70,8 +70,14 @@ resistance of M4 at its minimum width (20.3 ohm/um in the platform's
 layer table, before vias), where the rule's width would give about a
 quarter of that. The router tapers a rule's wires near the net's own
 pins, and on this leaf every segment is near a clock pin. The installed
-router has a per-net switch to keep the full width, but its own usage text
-says that routing does not keep to it.
+router has a per-net switch to keep the full width, whose own usage text
+says that routing does not keep to it. It was tried on a copy of the
+routed partition of release 1.4 (the two leaves' wires taken out, the
+switch set on both, global routing and detailed routing run again with
+four threads, 5 minutes): the router warned that the switch was not kept,
+drew both leaves on M2 and M3 alone with every segment at the default
+width (72 and 90 M2 segments, 37 and 47 M3 segments), and left two
+violations. That copy was not timed and was thrown away.
 
 Why the top loses about 3 ps of each sum: the worst falling lane at TT
 (``tx_data0[18]``) has 80.1 ps of data path after the leaf (flop 38.2,
@@ -100,6 +106,5 @@ causes.
 
 No layout with the trunk drawn by hand (as special wiring, or from a
 driver below the cluster so that the trunk runs away from the pins) was
-built, and the router's per-net switch was not tried, since its own
-description says routing does not keep to it. A launch study of the
+built. A launch study of the
 top's whole lane, both buffers included, was not run.
