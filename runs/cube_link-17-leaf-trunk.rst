@@ -17,6 +17,8 @@ no layout was built and nothing in the tree changed for them:
 - an Elmore sum over the two launch leaf nets in sign-off's TT SPEF, with
   0.5 fF at each clock pin, against the arrivals the timer gives;
 - the leaf nets' wires in the routed DEF, segment by segment;
+- the clock lane's NAND2 and rising flop sizes swapped in the timer on the
+  routed partition of run signoff-14, one corner a session;
 - both levels timed flat at TT (both netlists, sign-off's parasitics of
   each), with the worst falling-edge lanes expanded, and the per-lane
   figures of ``doc/lane_report.rst`` (run signoff-13) summed by lane.
@@ -88,6 +90,31 @@ The 5% derates take a tenth of the two paths' nominal delays from a
 lane's sum, about 18.7 ps at the top against 16.5 ps alone, and the top's
 buffers and wires add that difference. The clock lane is the slower by design, since the window
 is centred with ``tx_clk`` after the data.
+
+A second probe asked whether the clock lane alone can centre both edges
+at TT on the present partition. On the routed partition of run signoff-14
+(the same layout as release 1.4), with sign-off's parasitics, the clock
+lane's cells were swapped in the timer, the constraints read again after
+each swap, and the worst lane of each edge read at TT (and at SS and FF
+for the first grid): the last NAND2 at xp33 or xp5, the rising pair's
+NAND2 at xp67 to x1p5, the falling pair's at xp5 to x2, and the rising
+flops at DFFHQNx1 or x2. No combination met both edges at TT. The worst
+lane, setup and hold of the rising then the falling edge, in ps:
+
+==========================================  ===============  ===============
+Clock lane (last NAND2, rising pair,        rising           falling
+falling pair, rising flops)
+==========================================  ===============  ===============
+xp33, x1, x1, DFFHQNx2 (as built)           +0.67 / +0.94    +1.41 / -1.21
+xp33, x1, xp5, DFFHQNx2                     +0.55 / +0.94    +0.56 / -0.30
+xp33, x1p5, xp5, DFFHQNx2                   +0.55 / +0.40    +0.51 / -0.20
+xp5, x1, x1, DFFHQNx2                       -2.95 / +5.63    +0.32 / +0.14
+xp5, x1, xp5, DFFHQNx1                      -5.50 / +7.76    -0.37 / +0.90
+==========================================  ===============  ===============
+
+Each step of a cell moves an edge by 0.5 to 3 ps and moves the other edge
+too, through the shared last NAND2, so the falling edge's 1.2 to 1.4 ps
+cannot be taken without losing the rising edge's.
 
 3 Decision
 ==========
