@@ -328,8 +328,8 @@ GDS                    KLayout      top cell name, no empty cell, the
 10 Measured figures
 ===================
 
-The figures below are those of release 1.4, from run signoff-13 on the
-layouts of that run (commit db9bb64), measured flat on both netlists with sign-off's parasitics
+The figures below are those of release 1.5, from run signoff-14 on the
+layouts of that run (commit bd5ec70), measured flat on both netlists with sign-off's parasitics
 unless sign-off is named. Timing carries 5% derates and the
 specification's uncertainty. Figures near the SRAMs are estimates, since
 their views are typical only.
@@ -363,9 +363,12 @@ edge and samples every output within 3 ns before the next (section 7).
 The transmit window misses at SS and TT, as listed above and per lane in
 ``doc/lane_report.rst``. The chip must budget the tx skew from that report,
 not from the Liberty models, and the block is not signed off on it. The
-placed cell count (129,348) is 25.6% over the estimate of about 103,000. In shift
-mode at SS, ``scan_out[3]`` misses the tester's hold by 0.03 ps in flat
-timing, so a tester that samples it at the edge needs that much more hold
-at SS, or the output sampled at TT or FF. The
+placed cell count (129,348) is 25.6% over the estimate of about 103,000.
+Flat timing in shift mode meets at SS, TT and FF. In functional mode at
+SS, the path from ``scan_in[15]`` to the first flop of ``u_link3``'s chain
+3 misses setup by 28.5 ps in flat timing; the chains hold in that mode, so
+the miss matters only to a chip that times its scan inputs there, which
+then needs 28.5 ps less input delay on that pin at SS than the 50 ps
+budgeted. The
 open items with their causes are kept in
 ``signoff/pending`` of the repository.

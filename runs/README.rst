@@ -80,6 +80,8 @@ signoff-12                    top         sign-off     -77.6 (17)  --         -8
 signoff-13                    cube_link   sign-off     -3.1 (29)   --         -14.1 (29)  --        0    22,741   --
 signoff-13                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,348  --
 cube_link-17-leaf-trunk       cube_link   probe        -3.1 (30)   --         -14.1 (30)  --        --   --       --
+signoff-14                    cube_link   sign-off     -3.1 (31)   --         -14.1 (31)  --        0    22,741   --
+signoff-14                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,348  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -148,3 +150,8 @@ hold misses by 0.03 ps at SS.
 and hold sums of the tx window (partition alone at SS, TT and FF, the top
 flat at TT), the launch leaves' arrivals, and the leaf wires, whose M4
 trunk is drawn at the default width.
+(31) Release 1.5, commit bd5ec70, from a clean checkout with four threads:
+the layouts and figures of release 1.4 but for the chain-end delay of
+scan_out[3] at HB4xp67, which brings flat shift-mode hold at SS to
++8.1 ps; flat, the functional rx_clk3 group misses setup by 28.5 ps at
+SS on scan_in[15], as it did in run signoff-13.
