@@ -76,8 +76,13 @@ of the top (about 670 ps at SS) and the partition's input buffer (80 ps),
 and its capture flop sits 28 ps ahead of the mean ``rx_clk3`` arrival that
 the input budget counts from. The same miss is in run signoff-13's flat
 report, whose records said wrongly that every other group met; in run
-signoff-12 the path had +101.7 ps. The top's own flow times it through the
-partition's view and sign-off passes it there; only flat timing sees it.
+signoff-12 the path had +101.7 ps. The top's own flow and sign-off time it
+through the partition's view, and the top then holds no register of
+``rx_clk3``, so the 50 ps budget counts from the clock's port: sign-off's
+top run passes the path by 133.3 ps (``timing/func/SS/sta.tsv``). Flat
+timing counts the budget from the mean arrival at the partition's
+``rx_clk3`` registers, 163 ps later, as the specification's port budgets
+do, so only flat timing sees the miss, and the top's repair left it.
 It is listed under ``flat_timing``. A timer swap of the six buffers was
 tried on this run's flat netlist, but the timer stopped with a
 segmentation fault on the first timing query each time, so no figure was
