@@ -40,13 +40,16 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 
 FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
 TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,cts_setup.tcl cts_repair.tcl scan_restitch.tcl window_report.tcl)
-TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl scan_restitch.tcl)
+TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl scan_restitch.tcl \
+                      top_chain_budgets.tcl)
 TOP_ROUTE_SCRIPTS := $(ROOT)/flow/scripts/top_grt_setup.tcl $(ROOT)/tools/pnr/top_grt.tcl
 TOP_DRT_SCRIPTS := $(ROOT)/flow/scripts/top_drt_setup.tcl
 TOP_FINAL_SCRIPTS := $(ROOT)/flow/scripts/top_final_setup.tcl
 ECO_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,eco.tcl endpoint_report.tcl)
+# The views' script is hashed by the stages that run it, not by placement.
+ABSTRACT_SCRIPTS := $(ROOT)/flow/scripts/abstract.tcl
 PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_DRT_SCRIPTS) \
-                  $(TOP_FINAL_SCRIPTS) $(ECO_SCRIPTS), \
+                  $(TOP_FINAL_SCRIPTS) $(ECO_SCRIPTS) $(ABSTRACT_SCRIPTS), \
                   $(FLOW_SCRIPTS))
 
 # The partition's stages do not read the top's own hooks
@@ -181,7 +184,7 @@ $(LINK)/abstract.stamp: $(LINK)/abstract.hash
 # again. The flow's endpoint slacks on those parasitics are compared with
 # sign-off's, one corner a session. A slack miss still writes the SPEF, so
 # only missing parasitics stop the stage.
-# $(1) level folder, $(2) design, $(3) short name
+# $(1) level folder, $(2) design, $(3) short name, $(4) further inputs
 define eco_stage
 $(1)/eco/signoff.stamp: $(1)/eco/pre.gds
 	sed -e 's#^def .*#def   = "$(patsubst $(ROOT)/%,%,$(1))/eco/pre.def"#' \
@@ -207,7 +210,7 @@ $(1)/eco/correlation.stamp: $(1)/eco/signoff.stamp $(ROOT)/flow/scripts/endpoint
 
 $(1)/eco.hash: $(1)/eco/correlation.stamp FORCE
 	$$(call content_hash,$(1)/routed.odb $(1)/eco/signoff/parasitics/SS.spef $(1)/eco/signoff/parasitics/FF.spef \
-	  $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/$(2)/config.mk,$(THREADS))
+	  $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/$(2)/config.mk $(4),$(THREADS))
 endef
 
 # -----------------------------------------------------------------------------
@@ -302,8 +305,14 @@ TOP_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/stage_report.tcl RE
 TOP_PICTURE = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/picture.tcl OPENROAD_EXE=$(PICTURE_EXE) \
   QT_QPA_PLATFORM=offscreen
 
-$(TOP)/cts.hash: $(TOP)/placed.odb FORCE
+# The chain-3 budgets read the partition's register latencies, which its
+# views stage writes.
+TOP_CHAIN_INPUTS = $(ROOT)/flow/scripts/top_chain_budgets.tcl \
+                   $(LINK)/cube_link_slow_latency.tcl $(LINK)/cube_link_fast_latency.tcl
+
+$(TOP)/cts.hash: $(TOP)/placed.odb $(LINK)/views.stamp FORCE
 	$(call content_hash,$(TOP)/placed.odb $(ROOT)/flow/cube_router/config.mk $(TOP_TREE_SCRIPTS) \
+	  $(TOP_CHAIN_INPUTS) \
 	  $(ROOT)/flow/scripts/stage_report.tcl $(ROOT)/flow/scripts/test_nets.tcl \
 	  $(ROOT)/constraints/cube_router_shift.sdc,$(THREADS))
 
@@ -351,7 +360,7 @@ $(TOP)/eco/pre.gds: $(TOP)/final.hash
 	cp $(TOP_RESULTS)/6_final.def $(TOP)/eco/pre.def
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-$(eval $(call eco_stage,$(TOP),cube_router,TOP))
+$(eval $(call eco_stage,$(TOP),cube_router,TOP,$(TOP_CHAIN_INPUTS)))
 
 $(TOP)/final.gds: $(TOP)/eco.hash
 	cp $(TOP)/routed.odb $(TOP_RESULTS)/5_route.odb

@@ -96,6 +96,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
 export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_router_shift.sdc
 export SHIFT_HOLD_MARGIN      = 10
+# The partition's register latencies, written with its views, from which
+# the chain-3 ends count (top_chain_budgets.tcl)
+export TOP_LINK_LATENCY_DIR   = $(LINK_BUILD)
 # An input port's buffer farther than this from its pin (um) moves beside it
 # once the chains are reordered: the scan_in buffers and a few others, 150 to
 # 440 um away (run signoff-10)

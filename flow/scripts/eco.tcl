@@ -25,6 +25,13 @@ set_false_path -to [get_ports -quiet tx_data*]
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 
+# At the top, the chain-3 ends count from the partitions' rx_clk registers,
+# as in the tree stage (top_chain_budgets.tcl).
+if {[info exists ::env(TOP_LINK_LATENCY_DIR)]} {
+  source [file join [file dirname [info script]] top_chain_budgets.tcl]
+  chain_budgets $::env(TOP_LINK_LATENCY_DIR) $::scan_delay
+}
+
 # Cells at the pins stay as placed
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM FIXED}} {

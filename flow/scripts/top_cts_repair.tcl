@@ -246,6 +246,11 @@ set_propagated_clock [all_clocks]
 # timing, so the top's repairs leave them out.
 set_false_path -to [get_ports tx_data*]
 estimate_parasitics -placement
+
+# The chain-3 ends count from the partitions' rx_clk registers, which only
+# flat timing sees.
+source [file join [file dirname [info script]] top_chain_budgets.tcl]
+chain_budgets $::env(TOP_LINK_LATENCY_DIR) $::scan_delay
 report_clock_latency -include_internal_latency -clock core_clk
 report_clock_skew -include_internal_latency -clock core_clk
 report_worst_slack -max
@@ -408,6 +413,7 @@ unset_case_analysis [get_ports {core_clk cfg_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3
 read_sdc $::env(TIMING_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_false_path -to [get_ports tx_data*]   ;# as above
+chain_budgets $::env(TOP_LINK_LATENCY_DIR) $::scan_delay
 
 detailed_placement
 check_placement -verbose
