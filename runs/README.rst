@@ -82,6 +82,7 @@ signoff-13                    top         sign-off     -75.0 (17)  --         -9
 cube_link-17-leaf-trunk       cube_link   probe        -3.1 (30)   --         -14.1 (30)  --        --   --       --
 signoff-14                    cube_link   sign-off     -3.1 (31)   --         -14.1 (31)  --        0    22,741   --
 signoff-14                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,348  --
+cube_router-14-chain-budgets  both        flat timing  -6.9 (32)   --         -17.4 (32)  --        --   --       --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -155,3 +156,8 @@ the layouts and figures of release 1.4 but for the chain-end delay of
 scan_out[3] at HB4xp67, which brings flat shift-mode hold at SS to
 +8.1 ps; flat, the functional rx_clk3 group misses setup by 28.5 ps at
 SS on scan_in[15], as it did in run signoff-13.
+(32) The chain-3 port budgets counted from the partitions' rx_clk
+registers in the top's flow, on release 1.4's partition and a top rebuilt
+with four threads; flat timing at SS, where only the tx groups miss: the
+rx_clk3 group's setup goes from -28.5 to +115.7 ps and shift-mode hold
+from +8.1 to +23.4 ps.
