@@ -278,8 +278,15 @@ Each mode's SDC is written by the timer after it has read the committed
 constraints on the final top with all three corners and their parasitics
 loaded. The procedures that those constraints source are then resolved: each
 port budget names the clock pin of the register nearest the mean arrival
-at every corner as its ``-reference_pin``. The written file sources
-nothing and holds the port drivers and loads of the committed constraints.
+at every corner as its ``-reference_pin``. At the top, the ends of each
+partition's chain 3 (``scan_in`` and ``scan_out`` 3, 7, 11 and 15) are
+timed on ``rx_clkN``, whose registers all lie inside the partition, so
+their budgets in the written file name no reference pin and count from
+the clock's port. The specification's budget counts from those registers,
+about 160 ps later at SS; the top's flow counts so
+(``flow/scripts/top_chain_budgets.tcl``), and flat timing meets on it.
+The written file sources nothing and holds the port drivers and loads of
+the committed constraints.
 Its first line names the constraints, the database and the commit that it
 was written from.
 
@@ -328,8 +335,8 @@ GDS                    KLayout      top cell name, no empty cell, the
 10 Measured figures
 ===================
 
-The figures below are those of release 1.5, from run signoff-14 on the
-layouts of that run (commit bd5ec70), measured flat on both netlists with sign-off's parasitics
+The figures below are those of release 1.6, from run signoff-15 on the
+layouts of that run (commit 791866d), measured flat on both netlists with sign-off's parasitics
 unless sign-off is named. Timing carries 5% derates and the
 specification's uncertainty. Figures near the SRAMs are estimates, since
 their views are typical only.
@@ -337,17 +344,17 @@ their views are typical only.
 ==================================  ===========================================  ==================
 Figure                              Value                                        Source
 ==================================  ===========================================  ==================
-core_clk insertion, both levels     423.9 ps at SS, against 595 ps               make check-clocks
-core_clk sink spread, no derates    58.6 ps at SS                                make check-clocks
+core_clk insertion, both levels     425.0 ps at SS, against 595 ps               make check-clocks
+core_clk sink spread, no derates    62.6 ps at SS                                make check-clocks
 rx_clk insertion and spread         159.2 ps and 6.3 ps at SS                    make check-clocks
-core_clk register skew, derates     94.8 ps setup, 85.2 ps hold at SS, with      make check-clocks
+core_clk register skew, derates     99.4 ps setup, 93.8 ps hold at SS, with      make check-clocks
                                     the reconvergence credit, against 100 ps
 tx window, top pins, 128 lanes      -6.9 ps setup, -17.4 ps hold at SS;          make lane-report
                                     -1.6 and -2.7 ps at TT; met at FF by
                                     0.7 ps setup and 2.7 ps hold
 rx window, top pins, 128 lanes      met by 124.7 ps setup and 105.7 ps hold at   make lane-report
                                     SS, 163.6 and 132.9 ps at FF
-static IR drop at the top           1.51% of VDD with each SRAM's full-rate      sign-off ir
+static IR drop at the top           1.47% of VDD with each SRAM's full-rate      sign-off ir
                                     basis, against the top's 2% share
 static IR drop in a partition       0.26% of VDD, against its 1% share           sign-off ir
 ==================================  ===========================================  ==================
@@ -363,12 +370,8 @@ edge and samples every output within 3 ns before the next (section 7).
 The transmit window misses at SS and TT, as listed above and per lane in
 ``doc/lane_report.rst``. The chip must budget the tx skew from that report,
 not from the Liberty models, and the block is not signed off on it. The
-placed cell count (129,348) is 25.6% over the estimate of about 103,000.
-Flat timing in shift mode meets at SS, TT and FF. In functional mode at
-SS, the path from ``scan_in[15]`` to the first flop of ``u_link3``'s chain
-3 misses setup by 28.5 ps in flat timing; the chains hold in that mode, so
-the miss matters only to a chip that times its scan inputs there, which
-then needs 28.5 ps less input delay on that pin at SS than the 50 ps
-budgeted. The
+placed cell count (129,840) is 26.1% over the estimate of about 103,000.
+Flat timing meets in shift mode at SS, TT and FF, and in functional mode
+in every group but the tx window's. The
 open items with their causes are kept in
 ``signoff/pending`` of the repository.

@@ -83,6 +83,8 @@ cube_link-17-leaf-trunk       cube_link   probe        -3.1 (30)   --         -1
 signoff-14                    cube_link   sign-off     -3.1 (31)   --         -14.1 (31)  --        0    22,741   --
 signoff-14                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,348  --
 cube_router-14-chain-budgets  both        flat timing  -6.9 (32)   --         -17.4 (32)  --        --   --       --
+signoff-15                    cube_link   sign-off     -3.1 (33)   --         -14.1 (33)  --        0    22,741   --
+signoff-15                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,840  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -161,3 +163,7 @@ registers in the top's flow, on release 1.4's partition and a top rebuilt
 with four threads; flat timing at SS, where only the tx groups miss: the
 rx_clk3 group's setup goes from -28.5 to +115.7 ps and shift-mode hold
 from +8.1 to +23.4 ps.
+(33) Release 1.6, commit 791866d, from a clean checkout with four threads:
+release 1.5's partition and the top of run cube_router-14; tx window
+only, TT setup met and -1.2 ps hold, FF met; flat, only the tx groups
+miss (-6.9 / -17.4 ps at SS, -1.6 / -2.7 ps at TT at the top's pins).
