@@ -21,6 +21,10 @@ PNR_CMD      ?= $(PNR_EXE) -no_init -no_splash -exit
 PICTURE_EXE  ?= openroad
 PICTURE_CMD  ?= QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -no_init -no_splash -exit
 
+# Hold repair without padding, for levels that set HOLD_PADDING to 0
+# (flow/scripts/hold_repair.tcl): endpoints that meet the margin are left alone.
+export ROUTER_NO_HOLD_PADDING ?= -hold_missed_only
+
 # -----------------------------------------------------------------------------
 # Simulation
 # -----------------------------------------------------------------------------
