@@ -41,11 +41,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 FLOW_SCRIPTS := $(wildcard $(ROOT)/flow/scripts/*.tcl)
 TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,cts_setup.tcl cts_repair.tcl scan_restitch.tcl window_report.tcl)
 TOP_TREE_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,top_cts_setup.tcl top_cts_repair.tcl scan_restitch.tcl \
-                      top_chain_budgets.tcl)
-TOP_ROUTE_SCRIPTS := $(ROOT)/flow/scripts/top_grt_setup.tcl $(ROOT)/tools/pnr/top_grt.tcl
+                      top_chain_budgets.tcl hold_repair.tcl)
+TOP_ROUTE_SCRIPTS := $(ROOT)/flow/scripts/top_grt_setup.tcl $(ROOT)/tools/pnr/top_grt.tcl \
+                     $(ROOT)/flow/scripts/hold_repair.tcl
 TOP_DRT_SCRIPTS := $(ROOT)/flow/scripts/top_drt_setup.tcl
 TOP_FINAL_SCRIPTS := $(ROOT)/flow/scripts/top_final_setup.tcl
-ECO_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,eco.tcl endpoint_report.tcl)
+ECO_SCRIPTS := $(addprefix $(ROOT)/flow/scripts/,eco.tcl endpoint_report.tcl hold_repair.tcl)
 # The views' script is hashed by the stages that run it, not by placement.
 ABSTRACT_SCRIPTS := $(ROOT)/flow/scripts/abstract.tcl
 PLACE_SCRIPTS = $(filter-out $(TREE_SCRIPTS) $(TOP_TREE_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_DRT_SCRIPTS) \
@@ -210,7 +211,8 @@ $(1)/eco/correlation.stamp: $(1)/eco/signoff.stamp $(ROOT)/flow/scripts/endpoint
 
 $(1)/eco.hash: $(1)/eco/correlation.stamp FORCE
 	$$(call content_hash,$(1)/routed.odb $(1)/eco/signoff/parasitics/SS.spef $(1)/eco/signoff/parasitics/FF.spef \
-	  $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/$(2)/config.mk $(4),$(THREADS))
+	  $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/hold_repair.tcl $(ROOT)/flow/$(2)/config.mk $(4),\
+	  $(THREADS) $(ROUTER_NO_HOLD_PADDING))
 endef
 
 # -----------------------------------------------------------------------------
@@ -314,7 +316,7 @@ $(TOP)/cts.hash: $(TOP)/placed.odb $(LINK)/views.stamp FORCE
 	$(call content_hash,$(TOP)/placed.odb $(ROOT)/flow/cube_router/config.mk $(TOP_TREE_SCRIPTS) \
 	  $(TOP_CHAIN_INPUTS) \
 	  $(ROOT)/flow/scripts/stage_report.tcl $(ROOT)/flow/scripts/test_nets.tcl \
-	  $(ROOT)/constraints/cube_router_shift.sdc,$(THREADS))
+	  $(ROOT)/constraints/cube_router_shift.sdc,$(THREADS) $(ROUTER_NO_HOLD_PADDING))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash
 	$(TOP_ORFS) do-cts
@@ -331,7 +333,7 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 # without changing the database.
 $(TOP)/grt.hash: $(TOP)/cts.odb FORCE
 	$(call content_hash,$(TOP)/cts.odb $(TOP_RESULTS)/4_cts.sdc $(ROOT)/flow/cube_router/config.mk \
-	  $(TOP_ROUTE_SCRIPTS),$(THREADS))
+	  $(TOP_ROUTE_SCRIPTS),$(THREADS) $(ROUTER_NO_HOLD_PADDING))
 
 $(TOP)/grt.odb: $(TOP)/grt.hash
 	$(TOP_ORFS) do-5_1_grt

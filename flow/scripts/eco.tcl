@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 set block [ord::get_db_block]
 set report_dir $::env(ECO_DIR)
@@ -83,7 +84,7 @@ global_route -start_incremental
 
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::hold_args -verbose
 
 # Shift mode hold on the same parasitics. Its constraints go last, because
 # nothing after them needs the functional ones. The functional clocks go
@@ -112,7 +113,7 @@ foreach corner {slow fast} {
 }
 close $out
 if {$shift_short} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::hold_args -verbose
 } else {
   puts "eco: shift-mode hold meets the margin at both corners, so it is not repaired"
 }

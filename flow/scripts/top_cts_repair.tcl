@@ -321,6 +321,7 @@ source [file join [file dirname [info script]] test_nets.tcl]
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] hold_repair.tcl]
 repair_timing_helper
 
 # -----------------------------------------------------------------------------
@@ -402,7 +403,7 @@ puts [format "top_cts_repair: %d cfg_clk registers at %.1f ps mean in shift mode
 # Routing took up to 19 ps from the shift-mode hold of the host inputs,
 # whose capture flops sit late on the tree, so these get a wider margin.
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) {*}$::hold_args
 report_worst_slack -min
 
 # The shift bounds on the link outputs name no clock, so they outlive the

@@ -303,3 +303,4 @@ puts "top_grt_setup: $held clock nets held"
 if {[info exists ::env(ROUTER_GRT_TCL)] && $::env(ROUTER_GRT_TCL) ne ""} {
   source $::env(ROUTER_GRT_TCL)
 }
+source [file join [file dirname [info script]] hold_repair.tcl]
