@@ -335,8 +335,8 @@ GDS                    KLayout      top cell name, no empty cell, the
 10 Measured figures
 ===================
 
-The figures below are those of release 1.6, from run signoff-15 on the
-layouts of that run (commit 791866d), measured flat on both netlists with sign-off's parasitics
+The figures below are those of release 1.7, from run signoff-17 on the
+layouts of that run (commit ef115b1), measured flat on both netlists with sign-off's parasitics
 unless sign-off is named. Timing carries 5% derates and the
 specification's uncertainty. Figures near the SRAMs are estimates, since
 their views are typical only.
@@ -344,10 +344,10 @@ their views are typical only.
 ==================================  ===========================================  ==================
 Figure                              Value                                        Source
 ==================================  ===========================================  ==================
-core_clk insertion, both levels     425.0 ps at SS, against 595 ps               make check-clocks
-core_clk sink spread, no derates    62.6 ps at SS                                make check-clocks
+core_clk insertion, both levels     429.9 ps at SS, against 595 ps               make check-clocks
+core_clk sink spread, no derates    62.7 ps at SS                                make check-clocks
 rx_clk insertion and spread         159.2 ps and 6.3 ps at SS                    make check-clocks
-core_clk register skew, derates     99.4 ps setup, 93.8 ps hold at SS, with      make check-clocks
+core_clk register skew, derates     97.4 ps setup, 88.8 ps hold at SS, with      make check-clocks
                                     the reconvergence credit, against 100 ps
 tx window, top pins, 128 lanes      -6.9 ps setup, -17.4 ps hold at SS;          make lane-report
                                     -1.6 and -2.7 ps at TT; met at FF by
@@ -370,7 +370,7 @@ edge and samples every output within 3 ns before the next (section 7).
 The transmit window misses at SS and TT, as listed above and per lane in
 ``doc/lane_report.rst``. The chip must budget the tx skew from that report,
 not from the Liberty models, and the block is not signed off on it. The
-placed cell count (129,840) is 26.1% over the estimate of about 103,000.
+placed cell count (128,748) is 25.0% over the estimate of about 103,000.
 Flat timing meets in shift mode at SS, TT and FF, and in functional mode
 in every group but the tx window's. The
 open items with their causes are kept in

@@ -85,6 +85,11 @@ signoff-14                    top         sign-off     -75.0 (17)  --         -9
 cube_router-14-chain-budgets  both        flat timing  -6.9 (32)   --         -17.4 (32)  --        --   --       --
 signoff-15                    cube_link   sign-off     -3.1 (33)   --         -14.1 (33)  --        0    22,741   --
 signoff-15                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,840  --
+census-03-hold-padding        top         routed (34)  --          --         --          --        --   128,748  --
+signoff-16                    cube_link   sign-off     -3.1 (35)   --         -14.1 (35)  --        0    22,741   --
+signoff-16                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,840  --
+signoff-17                    cube_link   sign-off     -3.1 (36)   --         -14.1 (36)  --        0    22,741   --
+signoff-17                    top         sign-off     -75.1 (17)  --         -91.1 (17)  --        0    128,748  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -167,3 +172,12 @@ from +8.1 to +23.4 ps.
 release 1.5's partition and the top of run cube_router-14; tx window
 only, TT setup met and -1.2 ps hold, FF met; flat, only the tx groups
 miss (-6.9 / -17.4 ps at SS, -1.6 / -2.7 ps at TT at the top's pins).
+(34) Layout A2 of the record: commit ef115b1's top, whose hold repairs no
+longer pad, on release 1.6's partition, built with four threads; sign-off's
+slack and electrical checks on the top fail on the tx 'tool:' rows alone,
+and flat timing on the tx groups alone. (35) Release 1.6 and its records,
+commit 5d4ea63, rebuilt from a clean checkout on a new machine with four
+threads; every figure equals run signoff-15's. (36) Release 1.7, commit
+ef115b1, from a clean checkout with four threads: release 1.6's partition
+and the top of layout A2 (run census-03); tx window only, TT setup met and
+-1.2 ps hold, FF met; flat, only the tx groups miss.

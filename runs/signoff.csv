@@ -21,17 +21,17 @@ cube_router,bench_request_flits_per_cycle,2
 cube_router,bench_response_flits_per_cycle,2
 cube_router,bench_response_latency_cycles,4
 cube_router,bench_token_return_cycles,3
-cube_router,cell_area_um2,5268
+cube_router,cell_area_um2,5186.86
 cube_router,core_area_um2,78499
 cube_router,die_area_um2,81334.8
 cube_router,excepted_endpoints,814
 cube_router,exceptions,18
-cube_router,hold_slack_ns,-0.091083
+cube_router,hold_slack_ns,-0.091105
 cube_router,max_delays_ns,11.8749
 cube_router,multicycles,-1
 cube_router,period_ns,0.9375
-cube_router,power_mw,82.4395
-cube_router,setup_slack_ns,-0.075049
+cube_router,power_mw,82.2887
+cube_router,setup_slack_ns,-0.075083
 cube_router,synth_cells,25604
 cube_router,timed_endpoints,26510
-cube_router,wire_length_um,547737
+cube_router,wire_length_um,546520
