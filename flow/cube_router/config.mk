@@ -74,9 +74,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SKIP_REPORT_METRICS  = 1
 export HOLD_SLACK_MARGIN    = 10
 # Hold repair pads no endpoint that already meets the margin. At global
-# route it had put 812 of its 847 buffers on such endpoints, 596 of them on
-# the SRAM pins (run census-03). The partition keeps the padding, because
-# any change of its repairs moves its tx window.
+# route the padded repair had put in 847 buffers, 596 of them on the SRAM
+# pins, where 35 cure every miss (run census-03). The partition keeps the
+# padding, because any change of its repairs moves its tx window.
 export HOLD_PADDING         = 0
 
 # -----------------------------------------------------------------------------
