@@ -387,7 +387,7 @@ module tx_link
     end
   end
 
-  assign select_mark = replay_mark && send_sequenced && flit_first;
+  assign select_mark = replay_mark && send_replay && flit_first;
   assign queue_pop   = select_cycle && send_request;
   assign rb_written  = select_cycle && send_request;
 
@@ -469,14 +469,14 @@ module tx_link
     end
   end
 
-  // The first sequenced packet after a replay starts carries REPLAY, even a
-  // new one when nothing was left to replay.
+  // Only the first replayed packet carries REPLAY. An empty replay clears the
+  // mark as it ends, so a new packet after it leaves without REPLAY.
   always_ff @(posedge clk) begin
     if (reset || link_start) begin
       replay_mark <= 1'b0;
     end else if (replay_start) begin
       replay_mark <= 1'b1;
-    end else if (select_cycle && select_mark) begin
+    end else if (select_cycle && (select_mark || replay_done)) begin
       replay_mark <= 1'b0;
     end
   end
