@@ -6,7 +6,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_early
 );
 
   logic [1:0] release_async;
@@ -28,5 +29,9 @@ module reset_sync (
   end
 
   assign reset = ~release_sync[1] & ~test_mode;
+
+  // Asserted as the pin falls, for a decision on the next edge that must not
+  // miss a reset that began before it
+  assign reset_early = ~release_async[1] & ~test_mode;
 
 endmodule

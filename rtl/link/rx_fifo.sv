@@ -51,17 +51,19 @@ module rx_fifo (
   logic read_reset;
 
   reset_sync u_pin_reset_rx (
-    .clk       (rx_clk),
-    .rst_n     (rx_rst_n),
-    .test_mode (scan_mode),
-    .reset     (pin_reset_rx)
+    .clk         (rx_clk),
+    .rst_n       (rx_rst_n),
+    .test_mode   (scan_mode),
+    .reset       (pin_reset_rx),
+    .reset_early ()
   );
 
   reset_sync u_pin_reset_core (
-    .clk       (core_clk),
-    .rst_n     (rx_rst_n),
-    .test_mode (scan_mode),
-    .reset     (pin_reset_core)
+    .clk         (core_clk),
+    .rst_n       (rx_rst_n),
+    .test_mode   (scan_mode),
+    .reset       (pin_reset_core),
+    .reset_early ()
   );
 
   always_ff @(posedge core_clk) begin
@@ -69,17 +71,19 @@ module rx_fifo (
   end
 
   reset_sync u_write_reset (
-    .clk       (rx_clk),
-    .rst_n     (~clear_request),
-    .test_mode (scan_mode),
-    .reset     (write_reset)
+    .clk         (rx_clk),
+    .rst_n       (~clear_request),
+    .test_mode   (scan_mode),
+    .reset       (write_reset),
+    .reset_early ()
   );
 
   reset_sync u_write_reset_core (
-    .clk       (core_clk),
-    .rst_n     (~write_reset),
-    .test_mode (scan_mode),
-    .reset     (write_reset_core)
+    .clk         (core_clk),
+    .rst_n       (~write_reset),
+    .test_mode   (scan_mode),
+    .reset       (write_reset_core),
+    .reset_early ()
   );
 
   always_ff @(posedge core_clk) begin

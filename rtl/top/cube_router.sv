@@ -100,17 +100,32 @@ module cube_router
   );
 
   reset_sync u_core_reset_sync (
-    .clk       (core_clock),
-    .rst_n     (core_rst_n),
-    .test_mode (scan_mode),
-    .reset     (core_reset)
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .test_mode   (scan_mode),
+    .reset       (core_reset),
+    .reset_early ()
   );
 
   reset_sync u_cfg_reset_sync (
-    .clk       (cfg_clock),
-    .rst_n     (cfg_rst_n),
-    .test_mode (scan_mode),
-    .reset     (cfg_reset)
+    .clk         (cfg_clock),
+    .rst_n       (cfg_rst_n),
+    .test_mode   (scan_mode),
+    .reset       (cfg_reset),
+    .reset_early ()
+  );
+
+  // The register port's cfg_clk side sees core resets, so that it never
+  // acknowledges an access that a core reset has undone.
+  logic cfg_core_reset;
+  logic cfg_core_reset_early;
+
+  reset_sync u_cfg_core_reset_sync (
+    .clk         (cfg_clock),
+    .rst_n       (core_rst_n),
+    .test_mode   (scan_mode),
+    .reset       (cfg_core_reset),
+    .reset_early (cfg_core_reset_early)
   );
 
   // One reset flop per partition, placed at its pin
@@ -610,26 +625,28 @@ module cube_router
   // Registers
   // ===========================================================================
   register_port u_register_port (
-    .cfg_clk        (cfg_clock),
-    .cfg_reset      (cfg_reset),
-    .csr_req        (csr_req),
-    .csr_write      (csr_write),
-    .csr_addr       (csr_addr),
-    .csr_wdata      (csr_wdata),
-    .csr_ack        (csr_ack),
-    .csr_rdata      (csr_rdata),
-    .clk            (core_clock),
-    .reset          (core_reset),
-    .route_valid    (route_valid),
-    .route_link     (route_link),
-    .request_error  (request_error),
-    .response_error (response_error),
-    .reg_req        (reg_req),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata)
+    .cfg_clk          (cfg_clock),
+    .cfg_reset        (cfg_reset),
+    .cfg_core_reset   (cfg_core_reset),
+    .cfg_core_early   (cfg_core_reset_early),
+    .csr_req          (csr_req),
+    .csr_write        (csr_write),
+    .csr_addr         (csr_addr),
+    .csr_wdata        (csr_wdata),
+    .csr_ack          (csr_ack),
+    .csr_rdata        (csr_rdata),
+    .clk              (core_clock),
+    .reset            (core_reset),
+    .route_valid      (route_valid),
+    .route_link       (route_link),
+    .request_error    (request_error),
+    .response_error   (response_error),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata)
   );
 
   // ===========================================================================

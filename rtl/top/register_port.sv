@@ -6,6 +6,8 @@ module register_port (
   // Register port on cfg_clk
   input  logic                  cfg_clk,
   input  logic                  cfg_reset,
+  input  logic                  cfg_core_reset,
+  input  logic                  cfg_core_early,
   input  logic                  csr_req,
   input  logic                  csr_write,
   input  logic [11:0]           csr_addr,
@@ -57,6 +59,7 @@ module register_port (
   logic        ack_seen;
   logic [31:0] rdata_hold;
   logic [31:0] rdata_seen;
+  logic        core_reset_seen;
 
   cdc_sync #(
     .WIDTH  (1),
@@ -76,6 +79,21 @@ module register_port (
     .q   (rdata_seen)
   );
 
+  // A core reset after the launch may undo the access while an acknowledge
+  // from before it is still on its way. csr_ack then stays low, and the
+  // access runs again once the core reset has ended. The early reset asserts
+  // with the pin, so a reset that falls just before the raising edge is not
+  // missed.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_reset) begin
+      core_reset_seen <= 1'b0;
+    end else if (cfg_state == CFG_LAUNCH) begin
+      core_reset_seen <= cfg_core_early;
+    end else begin
+      core_reset_seen <= core_reset_seen || cfg_core_early;
+    end
+  end
+
   // The request level is raised one cycle after the held data is loaded, and
   // read data is taken one cycle after the acknowledge is seen, so that every
   // data synchronizer has settled before its level is acted on. csr_rdata is
@@ -88,7 +106,7 @@ module register_port (
     end else begin
       case (cfg_state)
         CFG_IDLE: begin
-          if (csr_req && !ack_seen) begin
+          if (csr_req && !ack_seen && !cfg_core_reset) begin
             cfg_state <= CFG_LAUNCH;
           end
         end
@@ -106,11 +124,13 @@ module register_port (
           cfg_state     <= CFG_RAISE;
         end
         CFG_RAISE: begin
-          csr_ack   <= 1'b1;
+          csr_ack   <= !core_reset_seen && !cfg_core_early;
           cfg_state <= CFG_ACK;
         end
         CFG_ACK: begin
-          if (!csr_req && !ack_seen) begin
+          if (!csr_ack) begin
+            cfg_state <= CFG_IDLE;
+          end else if (!csr_req && !ack_seen) begin
             csr_ack   <= 1'b0;
             cfg_state <= CFG_IDLE;
           end
