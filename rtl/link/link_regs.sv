@@ -172,7 +172,13 @@ module link_regs
     .q   (trained)
   );
 
-  cdc_sync #(.WIDTH(65)) u_slip_sync (
+  // The slips pass one flop more than trained. A receive reset clears both on
+  // one rx_clk edge, and the extra flop keeps the cleared slips behind the
+  // fall of trained, whichever edge each crossing settles on.
+  cdc_sync #(
+    .WIDTH  (65),
+    .STAGES (3)
+  ) u_slip_sync (
     .clk (clk),
     .d   ({rx_offset_active, rx_slip_active}),
     .q   ({offset_synced, slip_synced})
