@@ -210,6 +210,8 @@ module link_regs
   logic rx_in_reset_before;
   logic rx_released;
 
+  logic rx_reset_began;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       rx_in_reset_before <= 1'b1;
@@ -220,13 +222,26 @@ module link_regs
 
   assign rx_released = rx_in_reset_before && !rx_in_reset;
 
+  // The receive FIFO stays in reset for its clear round trip after a core
+  // reset, which has already started the link. Only a receive reset that
+  // began after the core reset counts.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rx_reset_began <= 1'b0;
+    end else if (rx_in_reset && !rx_in_reset_before) begin
+      rx_reset_began <= 1'b1;
+    end else if (rx_released) begin
+      rx_reset_began <= 1'b0;
+    end
+  end
+
   // A receive reset before the link is up restarts the link, because the
   // receiver has nothing to resume from.
   always_ff @(posedge clk) begin
     if (reset) begin
       link_start <= 1'b0;
     end else begin
-      link_start <= retrain_write || (rx_released && !link_up);
+      link_start <= retrain_write || (rx_released && rx_reset_began && !link_up);
     end
   end
 

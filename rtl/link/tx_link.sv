@@ -404,9 +404,14 @@ module tx_link
     end
   end
 
+  // A start during training keeps the pattern's pairs. A start from a running
+  // link in a select cycle turns the flit just selected into TS_A, so TS_B
+  // comes next.
   always_ff @(posedge clk) begin
-    if (reset || link_start) begin
+    if (reset) begin
       training_second <= 1'b0;
+    end else if (link_start && state != TRAIN) begin
+      training_second <= select_cycle;
     end else if (select_cycle && send_training) begin
       training_second <= !training_second;
     end
@@ -633,12 +638,12 @@ module tx_link
   assign flit_held    = base_flit | fields_held | (base_last ? {crc_held, 96'd0} : 128'd0);
   assign flit_freed   = base_flit | fields_freed | (base_last ? {crc_freed, 96'd0} : 128'd0);
   // A flit selected just before a link start would carry the restarted total
-  // ahead of the training pattern, so it leaves as TS_B instead.
+  // ahead of the training pattern, so it leaves as the pattern's first TS_A.
   always_comb begin
     if (!base_stamp) begin
       flit_stamped = base_flit;
     end else if (state == TRAIN) begin
-      flit_stamped = FLIT_TS_B;
+      flit_stamped = FLIT_TS_A;
     end else if (entry_freed) begin
       flit_stamped = flit_freed;
     end else begin
