@@ -164,6 +164,10 @@ module rx_deskew (
   logic        latest_found;
   logic [1:0]  latest_index;
   logic [63:0] solved;
+  logic [3:0]  slip_used;
+  logic [1:0]  excess;
+  logic [1:0]  boundary_index;
+  logic [63:0] trimmed;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -189,6 +193,29 @@ module rx_deskew (
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
       solved[2*lane +: 2] = latest_index - position[2*lane +: 2];
+    end
+  end
+
+  // A stray one from the flits ahead of the pattern can wrap round the
+  // window and pass for the latest pulse, which gives every lane the same
+  // excess. The smallest slip is taken off every lane, so the latest lane
+  // always gets slip 0.
+  always_comb begin
+    slip_used = '0;
+    for (int lane = 0; lane < 32; lane++) begin
+      slip_used[solved[2*lane +: 2]] = 1'b1;
+    end
+  end
+
+  // Smallest slip in use
+  assign excess[1] = !slip_used[0] && !slip_used[1];
+  assign excess[0] = !slip_used[0] && (slip_used[1] || !slip_used[2]);
+
+  assign boundary_index = latest_index - excess;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      trimmed[2*lane +: 2] = solved[2*lane +: 2] - excess;
     end
   end
 
@@ -260,8 +287,8 @@ module rx_deskew (
             step <= '0;
             if (latest_found) begin
               state  <= ALIGN;
-              slip   <= solved;
-              offset <= latest_index[0];
+              slip   <= trimmed;
+              offset <= boundary_index[0];
             end else begin
               state <= SEARCH;
             end
