@@ -37,7 +37,9 @@ drive and load           inputs driven as by ``BUFx4_ASAP7_75t_R``, outputs
 =======================  =====================================================
 
 During a core reset ``tx_clk{k}`` and ``tx_data{k}`` are held low, so the
-PHY and the cube must accept a stopped forwarded clock. After the reset the
+PHY and the cube must accept a stopped forwarded clock. ``tx_clk{k}`` runs
+again seven ``core_clk`` cycles after ``core_rst_n`` rises, or eight where
+the pin rises within a setup time of a clock edge. After the reset the
 link sends the training pattern, and the cube retrains (Link protocol,
 section 4.2). A receive reset does not stop the transmit side.
 
@@ -57,6 +59,12 @@ The fabric must keep these rules:
   ``req_ready`` while a link is down, out of tags or out of tokens.
 - Requests outstanding at a core reset get no response. The fabric must be
   reset with the block, or drop those tags itself.
+- A write whose header was taken before a core reset is ended by the
+  fabric. One that keeps its state through the reset offers the data flit
+  before ``core_rst_n`` rises and holds it until taken, and the router takes
+  it in the first cycle after the reset and discards it without counting it.
+  One whose ``req_valid`` is low through the reset has dropped the write,
+  and its next flit is a header.
 - Requests to a cube whose route is not valid are discarded and counted, with
   no response.
 
@@ -102,8 +110,10 @@ nothing from before the reset can answer a new request. A response that
 still arrives with a tag index not in use is discarded and counted in
 RESPONSE_ERRORS.
 
-Until a link is up, host requests to it wait with ``req_ready`` low. The top
-STATUS register shows which links are up (bits 3:0).
+Until a link is up, a host port whose oldest request goes to it takes up to
+eight flits and then holds ``req_ready`` low. While that request waits for a
+tag of an empty pool, the port takes up to three. Only that port waits. The
+top STATUS register shows which links are up (bits 3:0).
 
 A link is started again by a write of RETRAIN. Because the cube then discards
 all requests of that link, RETRAIN must only be written while the link has

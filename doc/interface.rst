@@ -91,7 +91,9 @@ Port                     Dir    Width  Function
 =======================  =====  =====  ======================================
 
 ``reg_ack`` follows ``reg_req`` after 1 to 4 cycles (2 in this design), and
-``reg_req`` is not raised again before it. The partition holds two response
+``reg_req`` is not raised again before it. The partition registers
+``core_reset`` once more, so ``reg_req`` is not raised in the first cycle
+after ``core_reset`` falls. The partition holds two response
 flits at its ``rsp`` outputs, so ``rsp_valid`` and ``rsp_flit`` come from
 flops and ``rsp_ready`` may arrive late in the cycle. The retry buffer is read one cycle after ``rb_ce``
 with ``rb_we`` low, and ``rb_rdata`` holds its value until the next read.
@@ -128,15 +130,21 @@ For each request packet the router:
 4. passes the packet to the link, whose round-robin arbiter takes whole
    packets from the two host ports in turn.
 
-A request whose cube has no valid route, or whose CMD is not RD or WR, or
-whose LNG does not match CMD, is taken from the host and discarded. It sets
-the REQUEST_ERROR bit and counts in REQUEST_ERRORS, and no response follows.
+The port frames each request by its LNG. LNG 2 takes the next flit with
+it, and any other LNG is one flit. A request whose cube has no valid route,
+or whose CMD is not RD or WR, or whose LNG does not match CMD, is taken from
+the host and discarded. It sets the REQUEST_ERROR bit and counts in
+REQUEST_ERRORS, and no response follows.
 
-A host port holds ``req_ready`` low while its head packet cannot go on:
-its link is not up, the link's tag pool is empty, the link is busy with the
-other host's packet, or the link has no token or retry-buffer room. Only that
-host port waits. Requests from one host port to one link reach the cube in
-order. Requests to different links, or from different ports, have no order.
+Every host input is registered, and requests queue ahead of the lookup and
+the crossbar. While a port's oldest packet cannot go on because its link is
+not up, is busy with the other port's packet, or has no token or
+retry-buffer room, the port takes up to eight flits before
+``req_ready`` falls. While that packet waits for a tag of an empty pool, the
+port takes up to three. Only that host port waits, and nothing is lost or
+reordered on a link. Requests from one host port to one link reach the cube
+in order. Requests to different links, or from different ports, have no
+order.
 
 2.4 Responses
 -------------
@@ -147,7 +155,9 @@ host tag back into TAG, clears bits 63:58 of the header and every tail field
 but ERRSTAT, releases the tag index, and passes the packet on. The cube may
 answer in any order, so responses reach a host in any order. When two links
 have a response for one host port, a round-robin arbiter takes whole packets
-from each in turn. A response whose tag index is not in use is discarded and
+from each in turn. Both ports' responses share each link's receive buffer,
+so a port that holds ``rsp_ready`` low stops the other port's responses from
+every link that holds one of its own. A response whose tag index is not in use is discarded and
 counted in RESPONSE_ERRORS.
 
 2.5 Throughput and latency
@@ -198,7 +208,9 @@ Address     Name             Access  Reset       Function
 After reset, ROUTE[c] is valid and selects link ``c / 8``, so cubes 0 to 7
 are on link 0 and cubes 24 to 31 on link 3. A route write takes effect for
 every request that is looked up after ``csr_ack`` rises. Requests already
-looked up keep their link.
+looked up keep their link. The route is looked up as a request leaves the
+port's two-flit input queue, so a request still waiting in its port when the
+access starts may take either link.
 
 The registers of link ``k`` are listed below, at offsets from 0x800 + 256k
 (``reg_addr`` at the partition).
@@ -208,26 +220,35 @@ Offset  Name         Access  Reset    Function
 ======  ===========  ======  =======  =========================================
 0x00    CTRL         RW      0        bit 0 RETRAIN (write 1 restarts the link,
                                       reads 0); bit 1 SLIP_MANUAL (train with
-                                      the stored slips)
+                                      the stored slips); RETRAIN has restarted
+                                      the link when ``csr_ack`` rises, and
+                                      requests taken after it wait until the
+                                      link is up
 0x04    STATUS       RO      0        bit 0 link up; bit 1 receiver trained;
                                       bit 2 drop state; bit 3 replay active
 0x08    TOKEN_POOL   RW      16       bits 4:0 size of the cube's input buffer
-                                      in flits (2 to 31), taken at each link
-                                      start
+                                      in flits (2 to 31), taken as each link
+                                      start begins (the RETRAIN write, the
+                                      end of a core reset)
 0x0C    TOKENS       RO      --       bits 5:0 tokens in the pool; bits 11:8
                                       receive buffer entries in use
-0x10    CRC_ERRORS   RO      0        packets received with a bad CRC
-0x14    SEQ_ERRORS   RO      0        packets received out of sequence
+0x10    CRC_ERRORS   RO      0        packets received with a bad CRC, an
+                                      unknown command or a wrong length
+0x14    SEQ_ERRORS   RO      0        packets received out of sequence outside
+                                      the drop state
 0x18    REPLAYS      RO      0        replays started
 0x20    SLIP0        RW      0        lanes 15 to 0, two bits a lane
 0x24    SLIP1        RW      0        lanes 31 to 16, two bits a lane
 ======  ===========  ======  =======  =========================================
 
-Counters stop at their largest value. Reads of SLIP0 and SLIP1 give the slips
-in use, trained or stored. A write stores slips, which the receiver takes at
-its next training when SLIP_MANUAL is set, and at once, at a flit boundary,
-when SLIP_MANUAL is set and the link is up. A write to TOKEN_POOL during
-traffic takes effect at the next link start.
+Bits not listed in the tables above read as 0, and writes to them are
+ignored. REQUEST_ERRORS and RESPONSE_ERRORS are 32 bits wide, and CRC_ERRORS,
+SEQ_ERRORS and REPLAYS 16 bits. Counters stop at their largest value. Reads
+of SLIP0 and SLIP1 give the slips in use, trained or stored. A write stores
+slips, which the receiver takes at its next training when SLIP_MANUAL is
+set, and at once, at a flit boundary, when SLIP_MANUAL is set and the link
+is up. A write to TOKEN_POOL during traffic takes effect at the next link
+start, and one after a RETRAIN write at the start that follows it.
 
 4 Resets
 ========
@@ -265,10 +286,18 @@ Reset             Minimum length               Effect
 Responses that are in the router when only ``rx_rst_n`` falls are delivered.
 Requests that have not reached the cube are sent again by replay.
 
-A write whose header was taken before a core reset keeps its data flit at the
-port, as section 2.1 requires. The router takes that flit in the first cycle
-after the reset and discards it, so the host's framing is kept. Requests and
-responses in flight at a core reset are lost, and their tags with them.
+A write whose header was taken before a core reset is ended by the host as
+follows.
+
+- A host that keeps its state through the core reset offers the data flit
+  before ``core_rst_n`` rises and holds it until it is taken.
+- The router takes that flit in the first cycle after the reset and
+  discards it without counting it.
+- A host whose ``req_valid`` is low through the reset has dropped the write,
+  and its next flit is a header.
+
+Requests and responses in flight at a core reset are lost, and their tags
+with them.
 
 RETRAIN restarts a link without a reset. The cube then discards the link's
 requests, and their tags are not released, so RETRAIN must only be written
@@ -287,12 +316,14 @@ both host ports send to one link in one cycle   the link's round-robin arbiter t
                                                 packet, then the other's; neither is lost
 two links hold a response for one host port     the port's round-robin arbiter takes one whole
                                                 packet, then the other's
-a link's tag pool is empty                      that host port holds req_ready low until a
-                                                response frees a tag
+a link's tag pool is empty                      that host port takes up to three flits, then
+                                                holds req_ready low until a response frees a
+                                                tag
 a route is missing                              the request is discarded and counted
 a route is changed during traffic               requests looked up after ``csr_ack`` rises go to
                                                 the new link, earlier ones keep theirs, and
-                                                those looked up while the access is under way
+                                                those looked up while the access is under way,
+                                                or still waiting in their port when it starts,
                                                 may take either; one host's requests to one
                                                 cube may then meet out of order
 register writes during traffic                  routes as above; TOKEN_POOL at the next link

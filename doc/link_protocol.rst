@@ -183,10 +183,11 @@ in the testbench took 62 cycles.
 4.3 Restart after a receive reset
 ---------------------------------
 
-A receive reset (``rx_rst_n`` alone) clears the capture, deskew, receive FIFO
-and packet framing of that link, but not the link layer's sequence number,
-return retry pointer, token totals or stored slips, which only ``core_reset``
-clears. The cube is not reset and keeps sending packets, not the training
+A receive reset while the link is not up restarts the link (section 4.2).
+Once the link is up, a receive reset (``rx_rst_n`` alone) clears the capture,
+deskew, receive FIFO and packet framing of that link, but not the link
+layer's sequence number, return retry pointer, token totals or stored slips,
+which only ``core_reset`` clears. The cube is not reset and keeps sending packets, not the training
 pattern. The receiver therefore applies the stored slips, keeps the UI offset
 of the boundary, and tries the two ``rx_clk`` phases of the boundary in turn,
 64 cycles each, until four packets in a row pass CRC. It then enters the drop
@@ -231,8 +232,9 @@ in which:
 
 Whatever the state, every packet with a good CRC delivers its TOTAL and RRP
 (section 6), and every IRTRY with a good CRC and START set is acted on: the
-transmitter replays from the entry after the IRTRY's RRP, restarting a
-replay in progress. Because each side repeats its request until replay
+transmitter replays from the entry after the newest RRP taken, which is the
+IRTRY's own unless a later packet acknowledged more, restarting a replay in
+progress. Because each side repeats its request until replay
 arrives, an error in each direction at once still recovers.
 
 5.4 Replay
