@@ -269,6 +269,10 @@ Reset             Minimum length               Effect
                                                protocol, section 4.2).
                                                ``req_ready`` and
                                                ``rsp_valid`` are low until
+                                               then. A register access not
+                                               yet acknowledged is carried
+                                               out after the reset, and
+                                               ``csr_ack`` rises only
                                                then.
 ``rx_rst_n{k}``   16 ``rx_clk{k}`` cycles      Capture, deskew, receive FIFO
                                                and framing of link k, on both

@@ -149,7 +149,9 @@ tags and sequence state are gone.
 The receiver looks for the pulse of every lane over one training pair (4
 ``rx_clk`` cycles), takes the slips and the boundary from the latest pulse in
 one more cycle, and then waits up to two pairs for a TS_A that lines up on
-every lane. A search that finds no pulse, or a wait that finds no such TS_A,
+every lane. The smallest slip is taken off every lane, so the latest lane
+always has slip 0, even where a one of the flits ahead of the pattern was
+taken for the latest pulse. A search that finds no pulse, or a wait that finds no such TS_A,
 starts a new search. The router leaves its training pattern at most 72
 ``core_clk`` cycles after the cube's first TS_A. The time is counted from the
 start of UI 0 of that TS_A on the earliest ``rx_data`` lane to the launch of

@@ -183,7 +183,11 @@ makes the cube discard its old state, and a receive reset keeps the sequence
 state, return pointer, token totals and slips, searches the boundary again
 and asks for a replay. A register access that is in progress when the core
 is reset is carried out after the core reset ends, because ``csr_req`` is a
-held level.
+held level. The register port's ``cfg_clk`` side takes ``core_rst_n``
+through a synchronizer of its own, whose early output asserts as the pin
+falls. It raises ``csr_ack`` only for an access during which no core reset
+fell, and otherwise launches the access again once the core reset has
+ended, so an access cut by a core reset may be carried out twice.
 
 1.6 Clock-domain crossings
 --------------------------
@@ -205,13 +209,16 @@ deskew control toggles     core to rx   toggle through ``cdc_sync``, with
                                         ``slip_stored`` and
                                         ``offset_stored`` held while it
                                         settles
-``trained``, slips in use  rx to core   level, slips held while ``trained``
-                                        is high
+``trained``, slips in use  rx to core   level; the slips pass one flop more
+                                        than ``trained`` and are kept only
+                                        while it is high
 register request           cfg to core  four-phase level through
                                         ``cdc_sync``, address and data held
 register acknowledge       core to cfg  level through ``cdc_sync``, read data
                                         held while it is high
 carried resets             both ways    ``reset_sync`` on the receiving clock
+core reset at the          core to cfg  ``reset_sync`` on ``cfg_clk``, its
+register port                           early output only into ``csr_ack``
 reset pins                 in           ``reset_sync`` on their own clock
 =========================  ===========  ======================================
 

@@ -17,12 +17,13 @@ Module                 Ports and function
 =====================  ==========================================================
 ``cdc_sync``           ``#(WIDTH=1, STAGES=2) (clk, d, q)``: plain flip-flops
                        without reset; each bit is a separate synchronizer
-``reset_sync``         ``(clk, rst_n, test_mode, reset)``: ``rst_n`` is the raw
-                       asynchronous reset; two flops with asynchronous clear
-                       release it, and two more plain flops follow, so
-                       ``reset`` (high active) both asserts and releases
-                       synchronously to ``clk``; ``test_mode`` holds ``reset``
-                       low
+``reset_sync``         ``(clk, rst_n, test_mode, reset, reset_early)``:
+                       ``rst_n`` is the raw asynchronous reset; two flops with
+                       asynchronous clear release it, and two more plain flops
+                       follow, so ``reset`` (high active) both asserts and
+                       releases synchronously to ``clk``; ``reset_early``
+                       asserts as ``rst_n`` falls and is released by the
+                       first two flops; ``test_mode`` holds both low
 ``clock_gate``         ``(clk, enable, test_enable, gclk)``: the kit's
                        integrated clock gate ``ICGx1_ASAP7_75t_R``
 ``clock_mux``          ``(clk_func, clk_scan, scan_mode, clk)``: scan clock
@@ -82,7 +83,8 @@ Signal               Direction  Function
                                 ``offset_stored`` at once, without training
 ``phase_toggle``     core->rx   toggles to move the boundary by one rx cycle
 ``trained``          rx->core   level, the receiver is trained
-``slip_active``      rx->core   64 bits, static while ``trained`` is high
+``slip_active``      rx->core   64 bits, static while ``trained`` is high,
+                                through one flop more than ``trained``
 ``offset_active``    rx->core   1 bit, static likewise
 ===================  =========  ==============================================
 

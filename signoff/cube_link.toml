@@ -101,7 +101,7 @@ reason = "stored slips and boundary offset, static while the slip toggle that an
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_rx_deskew.slip", "u_rx_deskew.offset"]
-reason = "trained slips and boundary offset read back to the core side, each bit through cdc_sync and read only while the synchronized trained level is high"
+reason = "trained slips and boundary offset read back to the core side, each bit through a cdc_sync one flop longer than trained's and kept only while the synchronized trained level is high, so slips cleared with trained are never kept"
 
 [[crossing]]
 scheme = "qualified"
