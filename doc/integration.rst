@@ -38,8 +38,8 @@ drive and load           inputs driven as by ``BUFx4_ASAP7_75t_R``, outputs
 
 During a core reset ``tx_clk{k}`` and ``tx_data{k}`` are held low, so the
 PHY and the cube must accept a stopped forwarded clock. ``tx_clk{k}`` runs
-again seven ``core_clk`` cycles after ``core_rst_n`` rises, or eight where
-the pin rises within a setup time of a clock edge. After the reset the
+again within seven ``core_clk`` cycles after ``core_rst_n`` rises, or eight
+where the pin rises within a setup time of a clock edge. After the reset the
 link sends the training pattern, and the cube retrains (Link protocol,
 section 4.2). A receive reset does not stop the transmit side.
 
