@@ -146,6 +146,72 @@ module cube_model
     end
   end
 
+  // ===========================================================================
+  // Router training pattern: TS_A and TS_B in pairs from every link start
+  // ===========================================================================
+  // A gap of more than one period between UIs means tx_clk was stopped by a
+  // core reset, so the stream is judged afresh from the next UI.
+  realtime last_sample;
+  longint  stream_uis;
+  int      pattern_position;
+  int      pattern_faults;
+
+  initial begin
+    last_sample = 0.0;
+    stream_uis = 0;
+    pattern_position = -1;
+    pattern_faults = 0;
+  end
+
+  task automatic pattern_fault(string text);
+    pattern_faults++;
+    if (pattern_faults <= 4)
+      fail($sformatf("link %0d: %s", LINK, text));
+  endtask
+
+  task automatic pattern_check(bit [31:0] ui, bit rising);
+    bit ones;
+    bit zero;
+    bit zero_flit;
+    ones = (ui == '1);
+    zero = (ui == '0);
+    if ($realtime - last_sample > core_period) begin
+      stream_uis = 0;
+      pattern_position = -1;
+    end
+    last_sample = $realtime;
+    stream_uis++;
+
+    if (pattern_position >= 0) begin
+      pattern_position = (pattern_position + 1) % 8;
+      if (!ones && !zero)
+        pattern_position = -1;
+      else if (pattern_position == 0 && !ones)
+        pattern_fault("router sends TS_B where its pattern needs TS_A");
+      else if (pattern_position != 0 && ones) begin
+        pattern_fault((pattern_position == 4) ? "router sends TS_A after a TS_A"
+                                              : $sformatf("router TS_A %0d UIs into a pair",
+                                                          pattern_position));
+        pattern_position = 0;
+      end
+      return;
+    end
+
+    // A zero flit just after tx_clk starts may come before the link start,
+    // so only one that follows a packet is judged.
+    if (ones && rising) begin
+      pattern_position = 0;
+      zero_flit = (stream_uis > 8);
+      for (int i = 1; i <= 4; i++)
+        if (seen[i] != '0)
+          zero_flit = 0;
+      if (seen[5] == '0 && seen[6] == '0 && seen[7] == '0 && seen[8] == '0)
+        zero_flit = 0;
+      if (zero_flit)
+        pattern_fault("router sends an all-zero flit ahead of its first TS_A");
+    end
+  endtask
+
   function automatic bit is_pair();
     if (seen[7] != '1 || !seen_rise[7])
       return 0;
@@ -176,6 +242,7 @@ module cube_model
     seen[0] = ui;
     seen_rise[0] = rising;
     samples++;
+    pattern_check(ui, rising);
 
     // Training: TS_A and then eight more pairs that line up
     if (cube_state[LINK] == CUBE_SILENT) begin
