@@ -577,6 +577,7 @@ package cube_ref_pkg;
   int      inject_double_irtry   [LINKS];
   int      inject_rx_corrupt     [LINKS];
   int      inject_rx_irtry_ignore[LINKS];
+  int      inject_rx_null_corrupt[LINKS];
   int      inject_bogus_response [LINKS];
   int      inject_bogus_read     [LINKS];
   int      inject_ts_corrupt     [LINKS];
@@ -630,6 +631,7 @@ package cube_ref_pkg;
   bit      rx_have_first    [LINKS];
   int      rx_seq           [LINKS];
   int      rx_rrp           [LINKS];
+  int      rx_newest        [LINKS];
   bit      rx_drop          [LINKS];
   longint  rx_drops         [LINKS];
   int      rx_occupancy     [LINKS];
@@ -667,6 +669,7 @@ package cube_ref_pkg;
     inject_double_irtry[k]    = 0;
     inject_rx_corrupt[k]      = 0;
     inject_rx_irtry_ignore[k] = 0;
+    inject_rx_null_corrupt[k] = 0;
     inject_bogus_response[k]  = 0;
     inject_bogus_read[k]      = 0;
     inject_ts_corrupt[k]      = 0;
@@ -699,6 +702,7 @@ package cube_ref_pkg;
     rx_have_first[k] = 0;
     rx_seq[k] = 0;
     rx_rrp[k] = 255;
+    rx_newest[k] = 255;
     rx_drop[k] = 0;
     rx_occupancy[k] = 0;
     in_read[k] = 0;
@@ -1095,6 +1099,10 @@ package cube_ref_pkg;
       inject_rx_irtry_ignore[k]--;
       injected = 1;
       note($sformatf("cube %0d takes a router IRTRY as corrupted", k));
+    end else if (cmd == CMD_NULL && inject_rx_null_corrupt[k] > 0) begin
+      inject_rx_null_corrupt[k]--;
+      injected = 1;
+      note($sformatf("cube %0d takes a router NULL as corrupted", k));
     end
 
     if (tail_crc(last) != packet_crc(first, last, flits)) begin
@@ -1118,6 +1126,20 @@ package cube_ref_pkg;
         fail($sformatf("link %0d: router %s with CUBE %h TAG %h ADDR %h, unused fields must be zero",
                        k, (cmd == CMD_NULL) ? "NULL" : "IRTRY", header_cube(first),
                        header_tag(first), header_addr(first)));
+    end
+
+    // A replay resends packets that went out before it began, so a REPLAY
+    // packet is never newer than every packet seen so far. FRPs more than
+    // half the buffer behind the newest are old.
+    if (is_sequenced(cmd)) begin
+      bit [7:0] ahead;
+      ahead = tail_frp(last) - 8'(rx_newest[k]);
+      if (ahead != 0 && ahead < 128) begin
+        if (header_replay(first))
+          fail($sformatf("link %0d: router sets REPLAY on packet FRP %0d SEQ %0d, which it had not sent before (newest FRP %0d)",
+                         k, tail_frp(last), tail_seq(last), rx_newest[k]));
+        rx_newest[k] = int'(tail_frp(last));
+      end
     end
 
     if (injected) begin

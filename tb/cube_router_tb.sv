@@ -587,6 +587,29 @@ module cube_router_tb;
       fail($sformatf("response latency %0d cycles, at most 8 allowed", latency_worst));
   endtask
 
+  // A router NULL taken as corrupted on an idle link gives an empty replay.
+  // The cube stays in its drop state and discards the next new request, which
+  // its resent IRTRY brings back as the first replayed packet.
+  task automatic empty_replay_read(int k);
+    int     id;
+    int     waited;
+    longint irtrys;
+    note($sformatf("router NULL on idle link %0d taken as corrupted, then a read", k));
+    irtrys = tx_irtry_good[k];
+    inject_rx_null_corrupt[k] = 1;
+    waited = 0;
+    while (tx_irtry_good[k] == irtrys && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (tx_irtry_good[k] == irtrys)
+      fail($sformatf("link %0d: cube sent no IRTRY after the corrupted NULL", k));
+    cycles(24);
+    id = request_read(k % 2, cube_for_link(k));
+    push(k % 2, id);
+    wait_done(id, 600);
+  endtask
+
   // Link errors in both directions, with traffic on every link
   task automatic run_errors();
     bit [31:0] data;
@@ -597,6 +620,7 @@ module cube_router_tb;
     bit [31:0] seq_before [4];
     longint    flits_before;
 
+    empty_replay_read(1);
     for (int k = 0; k < 4; k++) begin
       csr_read(link_register(k, LINK_CRC_ERRORS), data);
       crc_before[k] = data;
@@ -647,6 +671,7 @@ module cube_router_tb;
     cycles(300);
     drain(4000);
     cube_errors_allowed[1] = 0;
+    empty_replay_read(2);
 
     // Counters against the errors made
     for (int k = 0; k < 4; k++) begin
