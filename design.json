@@ -64,7 +64,8 @@
       "+test=rxtrain",
       "+test=registers",
       "+test=ppm",
-      "+test=contention"
+      "+test=contention",
+      "+test=slips"
     ]
   },
   "spec": "doc/specification.rst",

@@ -569,6 +569,7 @@ package cube_ref_pkg;
   bit      cube_errors_allowed [LINKS];
   bit      cube_restart_allowed[LINKS];
   int      cube_pattern_delay  [LINKS];
+  bit      cube_silent_nulls   [LINKS];
 
   // Injections, each a count of events still to make
   int      inject_tx_corrupt     [LINKS];
@@ -588,6 +589,7 @@ package cube_ref_pkg;
   int      cube_pattern_wait[LINKS];
   int      cube_ts_pairs    [LINKS];
   int      cube_restarts    [LINKS];
+  int      cube_starts      [LINKS];
 
   // Training time of each link start
   bit      train_first_due  [LINKS];
@@ -658,6 +660,7 @@ package cube_ref_pkg;
     cube_capacity[k]        = 16;
     cube_turnaround[k]      = 4;
     cube_pattern_delay[k]   = 0;
+    cube_silent_nulls[k]    = 0;
     cube_queue_limit[k]     = CUBE_QUEUE - 1;
     cube_hold[k]            = 0;
     cube_random_order[k]    = 0;
@@ -675,6 +678,7 @@ package cube_ref_pkg;
     inject_ts_corrupt[k]      = 0;
     cube_state[k] = CUBE_SILENT;
     cube_restarts[k] = 0;
+    cube_starts[k] = 0;
     train_first_due[k] = 0;
     train_watch[k] = 0;
   endfunction
@@ -866,8 +870,17 @@ package cube_ref_pkg;
   // Next flit of the cube's transmitter, called at the start of every flit slot
   function automatic flit_t cube_tx_slot(int k);
     flit_t f;
-    if (cube_state[k] == CUBE_SILENT)
-      return '0;
+    flit_t g;
+    // A cube may keep sending NULL packets after a restart until it has trained
+    if (cube_state[k] == CUBE_SILENT) begin
+      if (!cube_silent_nulls[k] || cube_restarts[k] == 0)
+        return '0;
+      f = '0;
+      f[63:0] = make_header(CMD_NULL, 2'd1, 5'd0, 11'd0, '0);
+      g = f;
+      stamp(k, f, g, 1);
+      return f;
+    end
     if (cube_state[k] == CUBE_TRAINING) begin
       // A cube may stay silent for a while after its receiver has trained
       if (cube_pattern_wait[k] > 0) begin
@@ -1261,6 +1274,7 @@ package cube_ref_pkg;
   function automatic void cube_trained(int k);
     if (cube_state[k] == CUBE_SILENT) begin
       cube_state[k] = CUBE_TRAINING;
+      cube_starts[k]++;
       cube_ts_second[k] = 0;
       cube_ts_pairs[k] = 0;
       cube_pattern_wait[k] = cube_pattern_delay[k];

@@ -331,6 +331,33 @@ module cube_router_tb;
     end
   endtask
 
+  // Trained slips line every lane up with the latest one
+  int slips_checked [4];
+
+  function automatic bit [31:0] expected_slips(int k, int word);
+    int        skew_max;
+    bit [31:0] slips;
+    skew_max = 0;
+    for (int l = 0; l < 32; l++)
+      if (lane_skew[k][l] > skew_max)
+        skew_max = lane_skew[k][l];
+    slips = '0;
+    for (int l = 0; l < 16; l++)
+      slips[2 * l +: 2] = 2'(skew_max - lane_skew[k][16 * word + l]);
+    return slips;
+  endfunction
+
+  task automatic trained_slips_check();
+    for (int k = 0; k < 4; k++)
+      if (slips_checked[k] != cube_starts[k]) begin
+        slips_checked[k] = cube_starts[k];
+        csr_expect(link_register(k, LINK_SLIP0), '1, expected_slips(k, 0),
+                   $sformatf("SLIP0 of link %0d after training", k));
+        csr_expect(link_register(k, LINK_SLIP1), '1, expected_slips(k, 1),
+                   $sformatf("SLIP1 of link %0d after training", k));
+      end
+  endtask
+
   task automatic wait_links_up(int limit);
     int        waited;
     bit        all_up;
@@ -363,6 +390,7 @@ module cube_router_tb;
         note($sformatf("  link %0d STATUS %h", k, status));
       end
     end
+    trained_slips_check();
   endtask
 
   task automatic settle(int count);
@@ -1280,6 +1308,35 @@ module cube_router_tb;
       push(i % 2, request_read(i % 2, cube_for_link(i % 4)));
   endtask
 
+  // Link 0 retrained again and again with every lane 1 UI late, so the
+  // latest lane is not 3 UIs behind the earliest. After each restart the cube
+  // sends NULL packets until it has trained, then one zero flit ahead of its
+  // pattern. wait_links_up reads the trained slips back each time.
+  localparam int SLIP_RETRAINS = 16;
+
+  task automatic run_slips();
+    cube_silent_nulls[0] = 1;
+    cube_pattern_delay[0] = 1;
+    for (int pass = 0; pass < SLIP_RETRAINS; pass++) begin
+      int restarts;
+      note($sformatf("link 0 retrains with every lane 1 UI late, pass %0d", pass));
+      restarts = cube_restarts[0];
+      cube_errors_allowed[0] = 1;
+      cube_restart_allowed[0] = 1;
+      cycles(random_range(0, 7));
+      csr_write_word(link_register(0, LINK_CTRL), 32'h1);
+      wait_links_up(2000);
+      settle(20);
+      if (cube_restarts[0] != restarts + 1)
+        fail("RETRAIN did not restart link 0");
+    end
+    cube_silent_nulls[0] = 0;
+    cube_pattern_delay[0] = 0;
+    for (int i = 0; i < 8; i++)
+      push(i % 2, request_read(i % 2, cube_for_link(0)));
+    cycles(300);
+  endtask
+
   // Receive clocks 100 ppm fast and slow. Near cycle PPM_SLIP_CYCLE the
   // rising edges of link 0's rx_clk pass those of core_clk, so two flits
   // written there reach the FIFO's reader one cycle apart instead of two. A
@@ -1491,6 +1548,9 @@ module cube_router_tb;
       flit_phase[0] = 0;
       flit_phase_next[0] = 0;
     end
+    if (test_name == "slips")
+      for (int l = 0; l < 32; l++)
+        lane_skew[0][l] = 1;
     if (test_name == "ppm") begin
       // A clock 100 ppm fast moves 1e-4 of a period a cycle against core_clk,
       // and its first rising edge comes a quarter period after the start.
@@ -1541,6 +1601,7 @@ module cube_router_tb;
       "registers":  run_registers();
       "ppm":        run_ppm();
       "contention": run_contention();
+      "slips":      run_slips();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
 
