@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=ppm",
       "+test=contention",
-      "+test=slips"
+      "+test=slips",
+      "+test=csrreset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -414,21 +414,29 @@ module cube_router_tb;
 
   // Core reset: requests in the router are lost once the reset has acted
   task automatic core_reset_pulse(int length);
+    #(core_period / 4.0);
+    core_reset_for(length * core_period);
+  endtask
+
+  // core_rst_n falls now and rises after low_time, which may end anywhere in
+  // a core_clk cycle
+  task automatic core_reset_for(realtime low_time);
+    realtime rise;
+    rise = $realtime + low_time;
     for (int k = 0; k < 4; k++) begin
       cube_errors_allowed[k] = 1;
       cube_restart_allowed[k] = 1;
     end
     requests_doom();
-    #(core_period / 4.0);
     core_rst_n = 1'b0;
     cycles(5);
     requests_doom();
     requests_lose_doomed();
     core_in_reset = 1;
     link_counters_cleared();
-    cycles(length - 5);
+    #(rise - $realtime - 0.001);
     core_in_reset = 0;
-    #(core_period / 4.0);
+    #0.001;
     core_rst_n = 1'b1;
     expected_discards = 0;
     bogus_responses = 0;
@@ -1337,6 +1345,121 @@ module cube_router_tb;
     cycles(300);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Register writes across a core reset
+  // ---------------------------------------------------------------------------
+  // csr_req is a held level, so a write whose csr_ack has not risen when
+  // core_rst_n falls is carried out after the reset, and its csr_ack rises
+  // only then. A write acknowledged before the reset is cleared by it. The
+  // port orders reset and acknowledge at cfg_clk edges, so core_rst_n keeps
+  // CSR_EDGE_MARGIN away from every rising cfg_clk edge.
+  localparam realtime CSR_EDGE_MARGIN = 1.2;
+  localparam int      CSR_RESET_STEPS = 14;
+
+  realtime csr_ack_rise;
+
+  always @(posedge csr_ack)
+    csr_ack_rise = $realtime;
+
+  function automatic realtime clear_of_cfg_edges(realtime when);
+    realtime phase;
+    phase = when - cfg_origin - CFG_PERIOD * $floor((when - cfg_origin) / CFG_PERIOD);
+    if (phase < CSR_EDGE_MARGIN)
+      return when + CSR_EDGE_MARGIN - phase;
+    if (phase > CFG_PERIOD - CSR_EDGE_MARGIN)
+      return when + CFG_PERIOD - phase + CSR_EDGE_MARGIN;
+    return when;
+  endfunction
+
+  task automatic wait_cubes_up(int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit && !(cube_state[0] == CUBE_UP && cube_state[1] == CUBE_UP &&
+                               cube_state[2] == CUBE_UP && cube_state[3] == CUBE_UP)) begin
+      cycles(10);
+      waited += 10;
+    end
+  endtask
+
+  task automatic csr_write_across_reset(bit [11:0] addr, bit [31:0] mask, bit [31:0] value,
+                                        bit [31:0] reset_value, string name, realtime fall_after);
+    realtime   request_rise;
+    realtime   fall;
+    realtime   rise;
+    realtime   ack;
+    bit [31:0] unused;
+    bit [31:0] data;
+    bit        carried;
+
+    wait_cubes_up(2000);
+    csr_ack_rise = 0.0;
+    fork
+      csr_access(1'b1, addr, value, unused);
+      begin
+        @(posedge csr_req);
+        request_rise = $realtime;
+        fall = clear_of_cfg_edges(request_rise + fall_after);
+        rise = clear_of_cfg_edges(fall + CORE_RESET_CYCLES * core_period);
+        #(fall - $realtime);
+        core_reset_for(rise - fall);
+      end
+    join
+    ack = csr_ack_rise;
+    wait_cubes_up(2000);
+    csr_read(addr, data);
+
+    carried = (fall < ack);
+    if (carried && ack < rise)
+      fail($sformatf("%s: csr_ack rose at %0.3f ns while core_rst_n was low (%0.3f to %0.3f ns)",
+                     name, ack, fall, rise));
+    if ((data & mask) !== ((carried ? value : reset_value) & mask))
+      fail($sformatf("%s reads %h after a core reset %0.1f ns into the write of %h (csr_ack at %0.1f ns), expected %h",
+                     name, data & mask, fall - request_rise, value, ack - request_rise,
+                     (carried ? value : reset_value) & mask));
+  endtask
+
+  // The reset start sweeps the whole handshake of a top register and of a
+  // link register, with no traffic, so the pools and routes that a write
+  // leaves behind carry no request.
+  task automatic run_csrreset();
+    realtime   handshake;
+    bit [31:0] unused;
+    csr_ack_rise = 0.0;
+    fork
+      csr_write_word(ROUTE + 12'(4 * 29), 32'h8000_0003);
+      begin
+        @(posedge csr_req);
+        handshake = $realtime;
+      end
+    join
+    handshake = csr_ack_rise - handshake;
+    note($sformatf("csr_ack rises %0.1f ns after csr_req", handshake));
+
+    for (int step = 0; step < CSR_RESET_STEPS; step++) begin
+      realtime fall_after;
+      fall_after = (handshake + 2.0 * CFG_PERIOD) * step / (CSR_RESET_STEPS - 1);
+      note($sformatf("core reset %0.1f ns into register writes", fall_after));
+      csr_write_across_reset(ROUTE + 12'(4 * 29), '1, 32'h8000_0002, 32'h8000_0003, "ROUTE[29]",
+                             fall_after);
+      csr_write_across_reset(link_register(3, LINK_TOKEN_POOL), 32'h1f, 32'd26, 32'd16,
+                             "TOKEN_POOL of link 3", fall_after);
+    end
+
+    // Back to the reset values, with link 3 restarted on its usual pool
+    wait_links_up(2000);
+    settle(50);
+    route_write(29, 1, 3);
+    csr_write_word(link_register(3, LINK_TOKEN_POOL), 32'd16);
+    cube_errors_allowed[3] = 1;
+    cube_restart_allowed[3] = 1;
+    csr_write_word(link_register(3, LINK_CTRL), 32'h1);
+    wait_links_up(2000);
+    settle(50);
+    for (int i = 0; i < 16; i++)
+      push(i % 2, request_read(i % 2, cube_for_link(i % 4)));
+    cycles(300);
+  endtask
+
   // Receive clocks 100 ppm fast and slow. Near cycle PPM_SLIP_CYCLE the
   // rising edges of link 0's rx_clk pass those of core_clk, so two flits
   // written there reach the FIFO's reader one cycle apart instead of two. A
@@ -1602,6 +1725,7 @@ module cube_router_tb;
       "ppm":        run_ppm();
       "contention": run_contention();
       "slips":      run_slips();
+      "csrreset":   run_csrreset();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
 
