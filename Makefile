@@ -41,6 +41,18 @@ prove-read-pointer:
 prove-output-queue:
 	bash $(ROOT)/scripts/prove_output_queue.sh $(ROOT)/build/formal/output_queue
 
+# Unit benches, one simulator run each
+UNIT_DIR       ?= $(ROOT)/build/units
+LINK_REGS_SRCS := $(ROOT)/rtl/common/cube_pkg.sv $(ROOT)/rtl/common/cdc_sync.sv \
+                  $(ROOT)/rtl/link/link_regs.sv $(ROOT)/tests/link_regs_tb.sv
+
+.PHONY: test-link-regs
+test-link-regs:
+	mkdir -p $(UNIT_DIR)/link_regs
+	set -o pipefail; cd $(UNIT_DIR)/link_regs && \
+	  $(SIM_CMD) $(LINK_REGS_SRCS) 2>&1 | tee sim.log
+	grep -q '^link_regs_tb: PASS' $(UNIT_DIR)/link_regs/sim.log
+
 # -----------------------------------------------------------------------------
 # Constraints before routing
 # -----------------------------------------------------------------------------

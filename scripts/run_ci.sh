@@ -25,6 +25,8 @@ step() {
   fi
 }
 
+step link-regs-unit make --no-print-directory test-link-regs
+
 # Sign-off verdicts below PASS that still exit 0 are fine here, since --only
 # leaves checks out; a failing check gives SIGNOFF FAIL and exit 1.
 step function signoff run signoff/cube_router.toml --only lock,design,bench,coverage,mutants --out build/ci/function
