@@ -1319,7 +1319,8 @@ module cube_router_tb;
   // Link 0 retrained again and again with every lane 1 UI late, so the
   // latest lane is not 3 UIs behind the earliest. After each restart the cube
   // sends NULL packets until it has trained, then one zero flit ahead of its
-  // pattern. wait_links_up reads the trained slips back each time.
+  // pattern, and its flits start on each UI in turn. wait_links_up reads the
+  // trained slips back each time.
   localparam int SLIP_RETRAINS = 16;
 
   task automatic run_slips();
@@ -1329,6 +1330,7 @@ module cube_router_tb;
       int restarts;
       note($sformatf("link 0 retrains with every lane 1 UI late, pass %0d", pass));
       restarts = cube_restarts[0];
+      flit_phase_next[0] = pass % 4;
       cube_errors_allowed[0] = 1;
       cube_restart_allowed[0] = 1;
       cycles(random_range(0, 7));
