@@ -64,7 +64,9 @@
       "+test=rxtrain",
       "+test=registers",
       "+test=ppm",
-      "+test=contention"
+      "+test=contention",
+      "+test=slips",
+      "+test=csrreset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -569,6 +569,7 @@ package cube_ref_pkg;
   bit      cube_errors_allowed [LINKS];
   bit      cube_restart_allowed[LINKS];
   int      cube_pattern_delay  [LINKS];
+  bit      cube_silent_nulls   [LINKS];
 
   // Injections, each a count of events still to make
   int      inject_tx_corrupt     [LINKS];
@@ -577,6 +578,7 @@ package cube_ref_pkg;
   int      inject_double_irtry   [LINKS];
   int      inject_rx_corrupt     [LINKS];
   int      inject_rx_irtry_ignore[LINKS];
+  int      inject_rx_null_corrupt[LINKS];
   int      inject_bogus_response [LINKS];
   int      inject_bogus_read     [LINKS];
   int      inject_ts_corrupt     [LINKS];
@@ -587,6 +589,7 @@ package cube_ref_pkg;
   int      cube_pattern_wait[LINKS];
   int      cube_ts_pairs    [LINKS];
   int      cube_restarts    [LINKS];
+  int      cube_starts      [LINKS];
 
   // Training time of each link start
   bit      train_first_due  [LINKS];
@@ -630,6 +633,7 @@ package cube_ref_pkg;
   bit      rx_have_first    [LINKS];
   int      rx_seq           [LINKS];
   int      rx_rrp           [LINKS];
+  int      rx_newest        [LINKS];
   bit      rx_drop          [LINKS];
   longint  rx_drops         [LINKS];
   int      rx_occupancy     [LINKS];
@@ -656,6 +660,7 @@ package cube_ref_pkg;
     cube_capacity[k]        = 16;
     cube_turnaround[k]      = 4;
     cube_pattern_delay[k]   = 0;
+    cube_silent_nulls[k]    = 0;
     cube_queue_limit[k]     = CUBE_QUEUE - 1;
     cube_hold[k]            = 0;
     cube_random_order[k]    = 0;
@@ -667,11 +672,13 @@ package cube_ref_pkg;
     inject_double_irtry[k]    = 0;
     inject_rx_corrupt[k]      = 0;
     inject_rx_irtry_ignore[k] = 0;
+    inject_rx_null_corrupt[k] = 0;
     inject_bogus_response[k]  = 0;
     inject_bogus_read[k]      = 0;
     inject_ts_corrupt[k]      = 0;
     cube_state[k] = CUBE_SILENT;
     cube_restarts[k] = 0;
+    cube_starts[k] = 0;
     train_first_due[k] = 0;
     train_watch[k] = 0;
   endfunction
@@ -699,6 +706,7 @@ package cube_ref_pkg;
     rx_have_first[k] = 0;
     rx_seq[k] = 0;
     rx_rrp[k] = 255;
+    rx_newest[k] = 255;
     rx_drop[k] = 0;
     rx_occupancy[k] = 0;
     in_read[k] = 0;
@@ -862,8 +870,17 @@ package cube_ref_pkg;
   // Next flit of the cube's transmitter, called at the start of every flit slot
   function automatic flit_t cube_tx_slot(int k);
     flit_t f;
-    if (cube_state[k] == CUBE_SILENT)
-      return '0;
+    flit_t g;
+    // A cube may keep sending NULL packets after a restart until it has trained
+    if (cube_state[k] == CUBE_SILENT) begin
+      if (!cube_silent_nulls[k] || cube_restarts[k] == 0)
+        return '0;
+      f = '0;
+      f[63:0] = make_header(CMD_NULL, 2'd1, 5'd0, 11'd0, '0);
+      g = f;
+      stamp(k, f, g, 1);
+      return f;
+    end
     if (cube_state[k] == CUBE_TRAINING) begin
       // A cube may stay silent for a while after its receiver has trained
       if (cube_pattern_wait[k] > 0) begin
@@ -1095,6 +1112,10 @@ package cube_ref_pkg;
       inject_rx_irtry_ignore[k]--;
       injected = 1;
       note($sformatf("cube %0d takes a router IRTRY as corrupted", k));
+    end else if (cmd == CMD_NULL && inject_rx_null_corrupt[k] > 0) begin
+      inject_rx_null_corrupt[k]--;
+      injected = 1;
+      note($sformatf("cube %0d takes a router NULL as corrupted", k));
     end
 
     if (tail_crc(last) != packet_crc(first, last, flits)) begin
@@ -1118,6 +1139,20 @@ package cube_ref_pkg;
         fail($sformatf("link %0d: router %s with CUBE %h TAG %h ADDR %h, unused fields must be zero",
                        k, (cmd == CMD_NULL) ? "NULL" : "IRTRY", header_cube(first),
                        header_tag(first), header_addr(first)));
+    end
+
+    // A replay resends packets that went out before it began, so a REPLAY
+    // packet is never newer than every packet seen so far. FRPs more than
+    // half the buffer behind the newest are old.
+    if (is_sequenced(cmd)) begin
+      bit [7:0] ahead;
+      ahead = tail_frp(last) - 8'(rx_newest[k]);
+      if (ahead != 0 && ahead < 128) begin
+        if (header_replay(first))
+          fail($sformatf("link %0d: router sets REPLAY on packet FRP %0d SEQ %0d, which it had not sent before (newest FRP %0d)",
+                         k, tail_frp(last), tail_seq(last), rx_newest[k]));
+        rx_newest[k] = int'(tail_frp(last));
+      end
     end
 
     if (injected) begin
@@ -1239,6 +1274,7 @@ package cube_ref_pkg;
   function automatic void cube_trained(int k);
     if (cube_state[k] == CUBE_SILENT) begin
       cube_state[k] = CUBE_TRAINING;
+      cube_starts[k]++;
       cube_ts_second[k] = 0;
       cube_ts_pairs[k] = 0;
       cube_pattern_wait[k] = cube_pattern_delay[k];
