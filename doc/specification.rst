@@ -810,7 +810,10 @@ Run                    Content
                        a corrupted IRTRY, errors both ways at once, a replay
                        after the retry buffer wraps, ``rsp_ready`` held low
                        with the cube's buffer full, responses with an unused
-                       tag
+                       tag; twice an empty replay after a router NULL taken
+                       as corrupted on an idle link, then a read that the
+                       cube must discard in its drop state and take as the
+                       first replayed packet
 ``+test=resets``       each reset alone in mid-traffic at its minimum length,
                        all together, from a random start and in each cycle of
                        a crossing transfer; an access in the first cycle after
@@ -841,7 +844,28 @@ Run                    Content
 ``+test=contention``   both host ports to one link in one cycle, two links
                        answering one host port, each tag pool empty in turn,
                        a replay beside new requests
+``+test=slips``        every lane of link 0 1 UI late and RETRAIN written 16
+                       times with nothing outstanding; after each restart the
+                       cube sends NULL packets until it has trained, then one
+                       zero flit, then its pattern, with its flits starting
+                       on each UI in turn; every slip must read 0
+``+test=csrreset``     a write to ROUTE[29] and one to TOKEN_POOL of link 3,
+                       with ``core_rst_n`` falling at 14 points from the rise
+                       of ``csr_req`` to two ``cfg_clk`` periods after
+                       ``csr_ack``; a write not yet acknowledged must read
+                       back after the reset, with ``csr_ack`` only after it,
+                       and an acknowledged one must read its reset value
 =====================  =======================================================
+
+In every run the cube models also check the router's training pattern,
+which must run in TS_A, TS_B pairs from the first flit of every link start,
+and fail a packet with REPLAY set that the router had not sent before the
+replay began. After every link start the bench reads SLIP0 and SLIP1, and
+each lane's slip must equal the latest lane's skew minus its own. A bench of
+``link_regs`` alone (``make test-link-regs``) gives the receiver a receive
+reset while up, with the cleared slips settling one ``core_clk`` edge
+before ``trained``, on the same edge and one edge after it. In each case the
+restore must send back the trained slips and offset.
 
 Every run prints ``token_return_cycles`` (at most 7). Every link start
 is held to the training time of the Link protocol, section 4.2, except where
