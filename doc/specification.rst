@@ -844,11 +844,12 @@ Run                    Content
 ``+test=contention``   both host ports to one link in one cycle, two links
                        answering one host port, each tag pool empty in turn,
                        a replay beside new requests
-``+test=slips``        every lane of link 0 1 UI late and RETRAIN written 16
+``+test=slips``        every lane of link 0 1 UI late and RETRAIN written 20
                        times with nothing outstanding; after each restart the
-                       cube sends NULL packets until it has trained, then one
-                       zero flit, then its pattern, with its flits starting
-                       on each UI in turn; every slip must read 0
+                       cube sends NULL packets until it has trained and for
+                       0 to 4 flits more, then one zero flit, then its
+                       pattern, with its flits starting on each UI in turn;
+                       every slip must read 0
 ``+test=csrreset``     a write to ROUTE[29] and one to TOKEN_POOL of link 3,
                        with ``core_rst_n`` falling at 14 points from the rise
                        of ``csr_req`` to two ``cfg_clk`` periods after

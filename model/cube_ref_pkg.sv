@@ -570,6 +570,7 @@ package cube_ref_pkg;
   bit      cube_restart_allowed[LINKS];
   int      cube_pattern_delay  [LINKS];
   bit      cube_silent_nulls   [LINKS];
+  int      cube_trained_nulls  [LINKS];
 
   // Injections, each a count of events still to make
   int      inject_tx_corrupt     [LINKS];
@@ -587,6 +588,7 @@ package cube_ref_pkg;
   int      cube_state       [LINKS];
   bit      cube_ts_second   [LINKS];
   int      cube_pattern_wait[LINKS];
+  int      cube_null_wait   [LINKS];
   int      cube_ts_pairs    [LINKS];
   int      cube_restarts    [LINKS];
   int      cube_starts      [LINKS];
@@ -661,6 +663,7 @@ package cube_ref_pkg;
     cube_turnaround[k]      = 4;
     cube_pattern_delay[k]   = 0;
     cube_silent_nulls[k]    = 0;
+    cube_trained_nulls[k]   = 0;
     cube_queue_limit[k]     = CUBE_QUEUE - 1;
     cube_hold[k]            = 0;
     cube_random_order[k]    = 0;
@@ -867,21 +870,32 @@ package cube_ref_pkg;
     return 1;
   endfunction
 
+  function automatic flit_t idle_null(int k);
+    flit_t f;
+    flit_t g;
+    f = '0;
+    f[63:0] = make_header(CMD_NULL, 2'd1, 5'd0, 11'd0, '0);
+    g = f;
+    stamp(k, f, g, 1);
+    return f;
+  endfunction
+
   // Next flit of the cube's transmitter, called at the start of every flit slot
   function automatic flit_t cube_tx_slot(int k);
     flit_t f;
-    flit_t g;
     // A cube may keep sending NULL packets after a restart until it has trained
     if (cube_state[k] == CUBE_SILENT) begin
       if (!cube_silent_nulls[k] || cube_restarts[k] == 0)
         return '0;
-      f = '0;
-      f[63:0] = make_header(CMD_NULL, 2'd1, 5'd0, 11'd0, '0);
-      g = f;
-      stamp(k, f, g, 1);
-      return f;
+      return idle_null(k);
     end
     if (cube_state[k] == CUBE_TRAINING) begin
+      // More NULL packets for a few flits after training
+      if (cube_null_wait[k] > 0) begin
+        cube_null_wait[k]--;
+        return idle_null(k);
+      end
+
       // A cube may stay silent for a while after its receiver has trained
       if (cube_pattern_wait[k] > 0) begin
         cube_pattern_wait[k]--;
@@ -1278,6 +1292,7 @@ package cube_ref_pkg;
       cube_ts_second[k] = 0;
       cube_ts_pairs[k] = 0;
       cube_pattern_wait[k] = cube_pattern_delay[k];
+      cube_null_wait[k] = cube_silent_nulls[k] ? cube_trained_nulls[k] : 0;
       train_first_due[k] = 1;
       train_watch[k] = 0;
       cube_link_start(k);

@@ -1318,10 +1318,12 @@ module cube_router_tb;
 
   // Link 0 retrained again and again with every lane 1 UI late, so the
   // latest lane is not 3 UIs behind the earliest. After each restart the cube
-  // sends NULL packets until it has trained, then one zero flit ahead of its
-  // pattern, and its flits start on each UI in turn. wait_links_up reads the
-  // trained slips back each time.
-  localparam int SLIP_RETRAINS = 16;
+  // sends NULL packets until it has trained and for 0 to 4 flits more, then
+  // one zero flit ahead of its pattern, and its flits start on each UI in
+  // turn. The end of the NULL packets so moves over 20 UIs, two turns of the
+  // router's 10-UI search loop. wait_links_up reads the trained slips back
+  // each time.
+  localparam int SLIP_RETRAINS = 20;
 
   task automatic run_slips();
     cube_silent_nulls[0] = 1;
@@ -1331,6 +1333,7 @@ module cube_router_tb;
       note($sformatf("link 0 retrains with every lane 1 UI late, pass %0d", pass));
       restarts = cube_restarts[0];
       flit_phase_next[0] = pass % 4;
+      cube_trained_nulls[0] = pass / 4;
       cube_errors_allowed[0] = 1;
       cube_restart_allowed[0] = 1;
       cycles(random_range(0, 7));
@@ -1342,6 +1345,7 @@ module cube_router_tb;
     end
     cube_silent_nulls[0] = 0;
     cube_pattern_delay[0] = 0;
+    cube_trained_nulls[0] = 0;
     for (int i = 0; i < 8; i++)
       push(i % 2, request_read(i % 2, cube_for_link(0)));
     cycles(300);
