@@ -240,6 +240,7 @@ foreach side {west east} {
       set delay [expr {[get_property $macro_pin arrival_max_rise] - [late_arrival [$feed getName]/A]}]
       set best $net
       set best_error 1e9
+      set old_error [expr {abs([get_property $macro_pin arrival_max_rise] - $target)}]
       foreach candidate $nets {
         set driver [driver_of $candidate]
         if {$driver eq "NULL"} {
@@ -251,31 +252,58 @@ foreach side {west east} {
           set best_error $error
         }
       }
-      lappend moves [list $feed $net $best $best_error]
+      lappend moves [list $feed $net $best $best_error $old_error [get_full_name $macro_pin] \
+        [$feed getLocation]]
     }
   }
 }
+proc move_feed {feed from to x y} {
+  set input [$feed findITerm A]
+  foreach net [list $from $to] {
+    dict set held $net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+  }
+  $feed setDoNotTouch 0
+  $input disconnect
+  $input connect $to
+  foreach net [list $from $to] {
+    $net setDoNotTouch [dict get $held $net]
+  }
+  $feed setLocation $x $y
+  $feed setDoNotTouch 1
+}
+
 foreach move $moves {
   lassign $move feed old best error
-  set input [$feed findITerm A]
   if {$best ne $old} {
-    foreach net [list $old $best] {
-      dict set held $net [$net isDoNotTouch]
-      $net setDoNotTouch 0
-    }
-    $feed setDoNotTouch 0
-    $input disconnect
-    $input connect $best
-    foreach net [list $old $best] {
-      $net setDoNotTouch [dict get $held $net]
-    }
-    lassign [[driver_of $best] getLocation] x y
-    $feed setLocation $x $y
-    $feed setDoNotTouch 1
+    move_feed $feed $old $best {*}[[driver_of $best] getLocation]
   }
   puts [format "top_grt_setup: %s on %s, off by %.1f ps" [$feed getName] [$best getName] $error]
 }
 detailed_placement
+
+# The estimate above reads the feed's wire to its gate where the feed stood.
+# A feed moved far from its gate gets a longer wire, so every move is timed
+# again on a new global route and taken back where it left its macro further
+# from the registers than before.
+route_estimate
+set returned 0
+foreach move $moves {
+  lassign $move feed old best error old_error macro_pin location
+  if {$best eq $old} {
+    continue
+  }
+  set actual [expr {abs([get_property [get_pins $macro_pin] arrival_max_rise] - $target)}]
+  if {$actual > $old_error} {
+    move_feed $feed $best $old {*}$location
+    incr returned
+    puts [format "top_grt_setup: %s back on %s, off by %.1f ps on %s" [$feed getName] \
+      [$old getName] $actual [$best getName]]
+  }
+}
+if {$returned} {
+  detailed_placement
+}
 
 # -----------------------------------------------------------------------------
 # Clock tree held
