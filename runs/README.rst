@@ -90,6 +90,9 @@ signoff-16                    cube_link   sign-off     -3.1 (35)   --         -1
 signoff-16                    top         sign-off     -75.0 (17)  --         -91.1 (17)  --        0    129,840  --
 signoff-17                    cube_link   sign-off     -3.1 (36)   --         -14.1 (36)  --        0    22,741   --
 signoff-17                    top         sign-off     -75.1 (17)  --         -91.1 (17)  --        0    128,748  --
+bench-06-rtl-faults           both        bench (37)   --          --         --          --        --   --       --
+signoff-18                    cube_link   sign-off     -2.8 (38)   --         -13.3 (38)  --        0    22,940   --
+signoff-18                    top         sign-off     -73.4 (17)  --         -86.5 (17)  --        0    130,241  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -181,3 +184,10 @@ threads; every figure equals run signoff-15's. (36) Release 1.7, commit
 ef115b1, from a clean checkout with four threads: release 1.6's partition
 and the top of layout A2 (run census-03); tx window only, TT setup met and
 -1.2 ps hold, FF met; flat, only the tx groups miss.
+(37) Five RTL faults and their tests, on release 1.7's RTL, on the mended
+RTL and with each mend taken back alone; no layout. (38) Commit eef935a,
+the mended RTL, both levels built anew with four threads; tx window only
+at the partition, now -0.3 ps setup and -1.1 ps hold at TT and met at FF;
+flat, the top's tx window misses at SS, TT and FF (-0.8 ps setup at FF),
+and the clock check fails on retry buffer 2's SRAM clock (derated register
+skew 108.1 ps).

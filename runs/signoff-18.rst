@@ -37,6 +37,8 @@ partition tx, TT                   met (+0.7) / -1.2 ps      -0.3 / -1.1 ps
 partition tx, FF                   met (+2.0 / +3.9 ps)      met (+0.2 / +3.2 ps)
 top tx via views, SS               -75.1 / -91.1 ps          -73.4 / -86.5 ps
 top tx flat, SS                    -6.9 / -17.4 ps           -6.6 / -16.6 ps
+top tx flat, TT                    -1.6 / -2.7 ps            -1.9 / -1.9 ps
+top tx flat, FF                    met (+0.7 / +2.7 ps)      -0.8 / +2.2 ps
 core paths flat, SS (setup/hold)   +45.5 / +23.4 ps          +36.0 / +26.5 ps
 core_clk insertion, SS             429.9 ps                  446.2 ps
 core_clk sink spread, SS           62.7 ps                   73.3 ps
