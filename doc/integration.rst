@@ -345,28 +345,28 @@ GDS                    KLayout      top cell name, no empty cell, the
 10 Measured figures
 ===================
 
-The figures below are those of release 1.7, from run signoff-17 on the
-layouts of that run (commit ef115b1), measured flat on both netlists with sign-off's parasitics
-unless sign-off is named. Timing carries 5% derates and the
+The figures below are those of release 1.8, from run signoff-19 on the
+layouts of that run (commit 501b73c), measured flat on both netlists with
+sign-off's parasitics unless sign-off is named. Timing carries 5% derates and the
 specification's uncertainty. Figures near the SRAMs are estimates, since
 their views are typical only.
 
 ==================================  ===========================================  ==================
 Figure                              Value                                        Source
 ==================================  ===========================================  ==================
-core_clk insertion, both levels     429.9 ps at SS, against 595 ps               make check-clocks
-core_clk sink spread, no derates    62.7 ps at SS                                make check-clocks
-rx_clk insertion and spread         159.2 ps and 6.3 ps at SS                    make check-clocks
-core_clk register skew, derates     97.4 ps setup, 88.8 ps hold at SS, with      make check-clocks
+core_clk insertion, both levels     417.5 ps at SS, against 595 ps               make check-clocks
+core_clk sink spread, no derates    58.7 ps at SS                                make check-clocks
+rx_clk insertion and spread         159.0 ps and 4.9 ps at SS                    make check-clocks
+core_clk register skew, derates     97.7 ps setup, 97.6 ps hold at SS, with      make check-clocks
                                     the reconvergence credit, against 100 ps
-tx window, top pins, 128 lanes      -6.9 ps setup, -17.4 ps hold at SS;          make lane-report
-                                    -1.6 and -2.7 ps at TT; met at FF by
-                                    0.7 ps setup and 2.7 ps hold
-rx window, top pins, 128 lanes      met by 124.7 ps setup and 105.7 ps hold at   make lane-report
-                                    SS, 163.6 and 132.9 ps at FF
-static IR drop at the top           1.47% of VDD with each SRAM's full-rate      sign-off ir
+tx window, top pins, 128 lanes      -6.6 ps setup, -16.6 ps hold at SS;          make lane-report
+                                    -1.9 and -1.9 ps at TT; at FF -0.8 ps
+                                    setup and +2.2 ps hold
+rx window, top pins, 128 lanes      met by 124.5 ps setup and 105.5 ps hold at   make lane-report
+                                    SS, 164.0 and 135.1 ps at FF
+static IR drop at the top           1.43% of VDD with each SRAM's full-rate      sign-off ir
                                     basis, against the top's 2% share
-static IR drop in a partition       0.26% of VDD, against its 1% share           sign-off ir
+static IR drop in a partition       0.37% of VDD, against its 1% share           sign-off ir
 ==================================  ===========================================  ==================
 
 The host ports carry 420 ps of input delay and 375 ps of output delay in
@@ -377,10 +377,11 @@ edge and samples every output within 3 ns before the next (section 7).
 11 Known misses
 ===============
 
-The transmit window misses at SS and TT, as listed above and per lane in
+The transmit window misses at SS and TT, and at FF by up to 0.8 ps of
+setup in 52 falling lanes, as listed above and per lane in
 ``doc/lane_report.rst``. The chip must budget the tx skew from that report,
 not from the Liberty models, and the block is not signed off on it. The
-placed cell count (128,748) is 25.0% over the estimate of about 103,000.
+placed cell count (129,663) is 25.9% over the estimate of about 103,000.
 Flat timing meets in shift mode at SS, TT and FF, and in functional mode
 in every group but the tx window's. The
 open items with their causes are kept in

@@ -93,6 +93,8 @@ signoff-17                    top         sign-off     -75.1 (17)  --         -9
 bench-06-rtl-faults           both        bench (37)   --          --         --          --        --   --       --
 signoff-18                    cube_link   sign-off     -2.8 (38)   --         -13.3 (38)  --        0    22,940   --
 signoff-18                    top         sign-off     -73.4 (17)  --         -86.5 (17)  --        0    130,241  --
+signoff-19                    cube_link   sign-off     -2.8 (39)   --         -13.3 (39)  --        0    22,940   --
+signoff-19                    top         sign-off     -73.4 (17)  --         -86.4 (17)  --        0    129,663  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -191,3 +193,7 @@ at the partition, now -0.3 ps setup and -1.1 ps hold at TT and met at FF;
 flat, the top's tx window misses at SS, TT and FF (-0.8 ps setup at FF),
 and the clock check fails on retry buffer 2's SRAM clock (derated register
 skew 108.1 ps).
+(39) Release 1.8, commit 501b73c, from a clean checkout with four threads:
+signoff-18's partition and a top whose global-route stage takes back the
+feed move of retry buffer 2; tx window only, as in run signoff-18, and
+the clock check passes (derated register skew 97.7 ps).
