@@ -91,6 +91,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TX_LEAF_BUFFER         = BUFx16f_ASAP7_75t_SL
 export TX_ROOT_BUFFER         = BUFx6f_ASAP7_75t_SL
 export TX_LEAF_WIDTH          = 4
+# The launch tree's buffers, FIRM: rows below the cluster and offsets east
+# of its middle in sites, of the rising leaf, the falling leaf and the root.
+# Each leaf then reaches its trunk through one feed, tx_clk's flops among
+# the lanes' (run cube_link-18).
+export TX_TREE_ROWS           = 5 4 3
+export TX_TREE_SHIFTS         = 0 5 0
+# Heavier feedback buffers behind the launch flops whose arc is the earlier
+# of their edge's two (run cube_link-18)
+export TX_FEEDBACK_DATA_TRIMS  = u_fall_true HB3xp67_ASAP7_75t_R
+export TX_FEEDBACK_CLOCK_TRIMS = u_rise_comp HB2xp67_ASAP7_75t_R u_fall_comp HB3xp67_ASAP7_75t_R
 export TIMING_SDC_FILE        = $(LEVEL_BUILD)/synth.sdc
 export SHIFT_SDC_FILE         = $(FLOW_ROOT)/constraints/cube_link_shift.sdc
 
