@@ -597,7 +597,9 @@ Rising flops    DFFHQNx1                      DFFHQNx2
 Falling flops   DFFLQNx2                      DFFLQNx3
 Merge           AO22x1                        NAND2x1 pair into NAND2xp33
 Pin buffer      BUFx3                         BUFx4
-Feedback        HB1xp67 behind each flop      HB1xp67 behind each flop
+Feedback        HB1xp67 behind each flop,     HB1xp67 behind each flop,
+                HB3xp67 behind ``fall_true``  HB2xp67 behind ``rise_comp``,
+                                              HB3xp67 behind ``fall_comp``
 ==============  ============================  ====================================
 
 The RTL instantiates AO22x2 merges and x1 flops, which the layout scripts
@@ -609,10 +611,18 @@ the tile, the eight launch flops in the eight rows below, alternating
 between the two lanes, and under them each lane's four feedback buffers in
 a row of its own. A launch flop's QN drives only its merge input and its
 feedback buffer, which drives the flop's next-state logic, so every QN net
-carries the same two pins at the same offsets (run cube_link-16).
+carries the same two pins at the same offsets (run cube_link-16). Each
+edge of a lane leaves through its true or its complement flop, as the
+other edge's bit chooses, and the flop of the earlier arc of each edge
+takes the heavier feedback buffer of the table, which brings the two arcs
+closer (run cube_link-18).
 ``tx_clk`` shares its tile with ``tx_data[16]``, and the cluster spans
 about 22 um. Every rising-edge launch flop hangs on one
-leaf and every falling-edge flop on another, both under one root. A lane is
+leaf and every falling-edge flop on another, both under one root. The
+root and both leaves are placed FIRM at set rows under the cluster's
+middle, so that the rest of the placement never moves them and each leaf
+reaches its trunk through one feed, with ``tx_clk``'s flops among the
+lanes' (run cube_link-18). A lane is
 compared with ``tx_clk`` on one edge at a time, so each comparison shares
 the clock path up to its leaf's output, and only the leaf's wires to the two
 flops differ (run cube_link-14). The earlier cluster, one lane to a tile over 42 um on four

@@ -95,6 +95,7 @@ signoff-18                    cube_link   sign-off     -2.8 (38)   --         -1
 signoff-18                    top         sign-off     -73.4 (17)  --         -86.5 (17)  --        0    130,241  --
 signoff-19                    cube_link   sign-off     -2.8 (39)   --         -13.3 (39)  --        0    22,940   --
 signoff-19                    top         sign-off     -73.4 (17)  --         -86.4 (17)  --        0    129,663  --
+cube_link-18-launch-tree      cube_link   routed (40)  -2.3 (40)   --         -13.6 (40)  --        --   --       --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -197,3 +198,9 @@ skew 108.1 ps).
 signoff-18's partition and a top whose global-route stage takes back the
 feed move of retry buffer 2; tx window only, as in run signoff-18, and
 the clock check passes (derated register skew 97.7 ps).
+(40) The launch tree's buffers placed FIRM and the launch arcs trimmed by
+their feedback buffers, at the tree stage on release 1.8's placement
+(layout G of the record), built with four threads; sign-off's parasitics
+and slack check on the routed partition before the ECO, and make
+check-lanes: tx window only, +0.5 / -1.0 ps at TT and met at FF (+1.5 /
++3.4 ps).
