@@ -20,16 +20,18 @@ proc pin_arrival {name} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
+# The tree builder may use the kit's clock inverters (CKINVDC) as well as
+# its buffers and inverters.
 proc tree_nets {net parity} {
   set nets [list [list $net $parity]]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+    if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|CKINVDC)} [[$inst getMaster] getName] -> kind]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
     if {$output ne "NULL"} {
-      set next [expr {$kind eq "INV" ? !$parity : $parity}]
+      set next [expr {$kind eq "BUF" ? $parity : !$parity}]
       lappend nets {*}[tree_nets $output $next]
     }
   }
@@ -82,6 +84,9 @@ proc tap_registers {k} {
 }
 
 proc mean_arrival {pins} {
+  if {![llength $pins]} {
+    error "top_cts_repair: no register clock pins to take the mean of"
+  }
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [pin_arrival $pin]}]

@@ -83,7 +83,7 @@ proc column_registers {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
+    if {[regexp {^(BUF|INV|CKINVDC)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend pins {*}[column_registers $output]
@@ -97,6 +97,9 @@ proc column_registers {net} {
 
 proc column_mean {k} {
   set pins [column_registers [[ord::get_db_block] findNet core_clk_tap${k}_clk]]
+  if {![llength $pins]} {
+    error "top_grt_setup: no register clock pins under core_clk_tap$k"
+  }
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [late_arrival $pin]}]
