@@ -74,14 +74,14 @@ R8    With both Gray pointers at  serious   Each side's reset is        fixed; p
                                             (section 1.5).
 R9    At SS the RVT launch stage  serious   SLVT launch cells on one    open; flat, the
       needs about 60 ps of a                leaf buffer, the window     per-lane report
-      window, and at the top the            signed in flat timing,      misses by 6.6 ps
-      partition's lumped arcs               views written without       setup and 16.6 ps
-      add about 0.2 ``P``.                  ``set_driving_cell``        hold at SS and by
-                                            (section 5.2).              0.8 ps setup at FF,
-                                                                        and the lumped arcs
+      window, and at the top the            signed in flat timing,      misses by 6.2 ps
+      partition's lumped arcs               views written without       setup and 17.0 ps
+      add about 0.2 ``P``.                  ``set_driving_cell``        hold at SS and
+                                            (section 5.2).              meets at FF, and
+                                                                        the lumped arcs
                                                                         cost the top's own
                                                                         run about 70 ps
-                                                                        (run signoff-19)
+                                                                        (run signoff-20)
 R10   The 52% outline at 3:1 is   serious   Channels may shrink to      fixed; the floorplan
       397 x 132 um and leaves an            abutment and the aspect to  check passes (run
       80 um band, short of the              2.8. The outline is         cube_router-03: band
@@ -98,8 +98,8 @@ R11   A tag macro's Liberty       minor     Macro clocks are gated by   fixed; p
                                                                         (run signoff-11)
 R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed for the merge;
       one input depends on the              arcs have fixed             the window is still
-      state of the other, and               conditions, and the window  open by 13.3 ps at SS
-      ``tx_clk`` alternates                 of each edge is derived     (run signoff-19)
+      state of the other, and               conditions, and the window  open by 13.7 ps at SS
+      ``tx_clk`` alternates                 of each edge is derived     (run signoff-20)
       between those states, so              from Liberty (section
       data minus clock misses               5.2).
       the window once OCV is

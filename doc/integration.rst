@@ -345,8 +345,8 @@ GDS                    KLayout      top cell name, no empty cell, the
 10 Measured figures
 ===================
 
-The figures below are those of release 1.8, from run signoff-19 on the
-layouts of that run (commit 501b73c), measured flat on both netlists with
+The figures below are those of release 1.9, from run signoff-20 on the
+layouts of that run (commit 55ce11d), measured flat on both netlists with
 sign-off's parasitics unless sign-off is named. Timing carries 5% derates and the
 specification's uncertainty. Figures near the SRAMs are estimates, since
 their views are typical only.
@@ -354,19 +354,21 @@ their views are typical only.
 ==================================  ===========================================  ==================
 Figure                              Value                                        Source
 ==================================  ===========================================  ==================
-core_clk insertion, both levels     417.5 ps at SS, against 595 ps               make check-clocks
-core_clk sink spread, no derates    58.7 ps at SS                                make check-clocks
-rx_clk insertion and spread         159.0 ps and 4.9 ps at SS                    make check-clocks
-core_clk register skew, derates     97.7 ps setup, 97.6 ps hold at SS, with      make check-clocks
+core_clk insertion, both levels     418.7 ps at SS, against 595 ps               make check-clocks
+core_clk sink spread, no derates    63.2 ps at SS                                make check-clocks
+rx_clk insertion and spread         151.1 ps and 6.3 ps at SS                    make check-clocks
+core_clk register skew, derates     92.4 ps setup, 90.1 ps hold at SS, with      make check-clocks
                                     the reconvergence credit, against 100 ps
-tx window, top pins, 128 lanes      -6.6 ps setup, -16.6 ps hold at SS;          make lane-report
-                                    -1.9 and -1.9 ps at TT; at FF -0.8 ps
-                                    setup and +2.2 ps hold
-rx window, top pins, 128 lanes      met by 124.5 ps setup and 105.5 ps hold at   make lane-report
-                                    SS, 164.0 and 135.1 ps at FF
-static IR drop at the top           1.43% of VDD with each SRAM's full-rate      sign-off ir
+tx window, top pins, 128 lanes      -6.2 ps setup, -17.0 ps hold at SS;          make lane-report
+                                    -1.1 and -2.4 ps at TT; met at FF by
+                                    +0.3 ps setup and +2.3 ps hold
+rx window, top pins, 128 lanes      met by 145.8 ps setup and 94.6 ps hold at    make lane-report
+                                    SS, 170.8 and 126.3 ps at FF
+scan chain ends, shift mode         scan_out[2] -0.1 ps hold at SS, +2.6 ps at   make check-flat
+                                    TT, +3.5 ps at FF; every other end met
+static IR drop at the top           1.28% of VDD with each SRAM's full-rate      sign-off ir
                                     basis, against the top's 2% share
-static IR drop in a partition       0.37% of VDD, against its 1% share           sign-off ir
+static IR drop in a partition       0.35% of VDD, against its 1% share           sign-off ir
 ==================================  ===========================================  ==================
 
 The host ports carry 420 ps of input delay and 375 ps of output delay in
@@ -377,12 +379,12 @@ edge and samples every output within 3 ns before the next (section 7).
 11 Known misses
 ===============
 
-The transmit window misses at SS and TT, and at FF by up to 0.8 ps of
-setup in 52 falling lanes, as listed above and per lane in
-``doc/lane_report.rst``. The chip must budget the tx skew from that report,
-not from the Liberty models, and the block is not signed off on it. The
-placed cell count (129,663) is 25.9% over the estimate of about 103,000.
-Flat timing meets in shift mode at SS, TT and FF, and in functional mode
-in every group but the tx window's. The
-open items with their causes are kept in
-``signoff/pending`` of the repository.
+The transmit window misses at SS and TT and meets at FF, as listed above
+and per lane in ``doc/lane_report.rst``. The chip must budget the tx skew
+from that report, not from the Liberty models, and the block is not signed
+off on it. In shift mode the chain end ``scan_out[2]`` misses its hold
+budget by 0.1 ps at SS in flat timing. The
+placed cell count (130,565) is 26.8% over the estimate of about 103,000.
+Flat timing meets in functional mode in every group but the tx window's.
+The open items with their causes are kept in ``signoff/pending`` of the
+repository.
