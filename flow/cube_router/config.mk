@@ -130,8 +130,13 @@ export ECO_CHAIN_DELAY        = HB1xp67_ASAP7_75t_R
 # run signoff-13 launches that chain's end 21 ps earlier and the path
 # missed by 0.03 ps; HB4xp67, swapped in the timer on run signoff-13's
 # flat netlist, gives +17.8 ps there and takes 30 ps more of the port's
-# shift-mode setup slack (6,941 ps).
-export ECO_CHAIN_DELAY_PORTS  = scan_out[3]=HB4xp67_ASAP7_75t_R
+# shift-mode setup slack (6,941 ps). scan_out[2], launched in u_link0 and
+# counted from a register near the scan tree's mean, missed by 0.1 ps at SS
+# with HB1xp67 once the top was placed again (run signoff-20); HB3xp67,
+# swapped in the timer on that run's flat netlist, gives +35.8 ps at SS and
+# +19.8 at FF, and the port's functional setup slack at SS goes from 365.8
+# to 317.4 ps.
+export ECO_CHAIN_DELAY_PORTS  = scan_out[3]=HB4xp67_ASAP7_75t_R scan_out[2]=HB3xp67_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Routing and GDS
