@@ -81,7 +81,7 @@ R9    At SS the RVT launch stage  serious   SLVT launch cells on one    open; fl
                                                                         the lumped arcs
                                                                         cost the top's own
                                                                         run about 70 ps
-                                                                        (run signoff-20)
+                                                                        (run signoff-21)
 R10   The 52% outline at 3:1 is   serious   Channels may shrink to      fixed; the floorplan
       397 x 132 um and leaves an            abutment and the aspect to  check passes (run
       80 um band, short of the              2.8. The outline is         cube_router-03: band
@@ -99,7 +99,7 @@ R11   A tag macro's Liberty       minor     Macro clocks are gated by   fixed; p
 R12   An XOR2 merge's arc from    serious   The merge is an AO22 whose  fixed for the merge;
       one input depends on the              arcs have fixed             the window is still
       state of the other, and               conditions, and the window  open by 13.7 ps at SS
-      ``tx_clk`` alternates                 of each edge is derived     (run signoff-20)
+      ``tx_clk`` alternates                 of each edge is derived     (run signoff-21)
       between those states, so              from Liberty (section
       data minus clock misses               5.2).
       the window once OCV is

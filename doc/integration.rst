@@ -345,8 +345,8 @@ GDS                    KLayout      top cell name, no empty cell, the
 10 Measured figures
 ===================
 
-The figures below are those of release 1.9, from run signoff-20 on the
-layouts of that run (commit 55ce11d), measured flat on both netlists with
+The figures below are those of release 1.9, from run signoff-21 on the
+layouts of that run (commit 027525f), measured flat on both netlists with
 sign-off's parasitics unless sign-off is named. Timing carries 5% derates and the
 specification's uncertainty. Figures near the SRAMs are estimates, since
 their views are typical only.
@@ -364,8 +364,8 @@ tx window, top pins, 128 lanes      -6.2 ps setup, -17.0 ps hold at SS;         
                                     +0.3 ps setup and +2.3 ps hold
 rx window, top pins, 128 lanes      met by 145.8 ps setup and 94.6 ps hold at    make lane-report
                                     SS, 170.8 and 126.3 ps at FF
-scan chain ends, shift mode         scan_out[2] -0.1 ps hold at SS, +2.6 ps at   make check-flat
-                                    TT, +3.5 ps at FF; every other end met
+shift-mode hold, flat               +5.8 ps at SS (scan_out[3]), +14.6 ps at     make check-flat
+                                    TT, +6.2 ps at FF
 static IR drop at the top           1.28% of VDD with each SRAM's full-rate      sign-off ir
                                     basis, against the top's 2% share
 static IR drop in a partition       0.35% of VDD, against its 1% share           sign-off ir
@@ -382,9 +382,7 @@ edge and samples every output within 3 ns before the next (section 7).
 The transmit window misses at SS and TT and meets at FF, as listed above
 and per lane in ``doc/lane_report.rst``. The chip must budget the tx skew
 from that report, not from the Liberty models, and the block is not signed
-off on it. In shift mode the chain end ``scan_out[2]`` misses its hold
-budget by 0.1 ps at SS in flat timing. The
-placed cell count (130,565) is 26.8% over the estimate of about 103,000.
+off on it. The placed cell count (130,565) is 26.8% over the estimate of about 103,000.
 Flat timing meets in functional mode in every group but the tx window's.
 The open items with their causes are kept in ``signoff/pending`` of the
 repository.

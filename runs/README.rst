@@ -98,6 +98,8 @@ signoff-19                    top         sign-off     -73.4 (17)  --         -8
 cube_link-18-launch-tree      cube_link   routed (40)  -2.3 (40)   --         -13.6 (40)  --        --   --       --
 signoff-20                    cube_link   sign-off     -2.3 (41)   --         -13.7 (41)  --        0    23,029   --
 signoff-20                    top         sign-off     -75.5 (17)  --         -89.6 (17)  --        0    130,565  --
+signoff-21                    cube_link   sign-off     -2.3 (42)   --         -13.7 (42)  --        0    23,029   --
+signoff-21                    top         sign-off     -75.5 (17)  --         -89.6 (17)  --        0    130,565  --
 ============================  ==========  ===========  ==========  =========  ==========  ========  ===  =======  ==========
 
 (1) Register-to-register and port-budget paths met with ideal clocks; only
@@ -206,8 +208,13 @@ their feedback buffers, at the tree stage on release 1.8's placement
 and slack check on the routed partition before the ECO, and make
 check-lanes: tx window only, +0.5 / -1.0 ps at TT and met at FF (+1.5 /
 +3.4 ps).
-(41) Release 1.9, commit 55ce11d, from a clean checkout with four threads:
-layout G of run cube_link-18 and a top placed again on its views; tx window
-only at the partition, met at FF; flat, the top's tx window meets at FF
-(+0.3 / +2.3 ps) and misses at SS and TT, and shift-mode hold misses by
-0.1 ps at SS on scan_out[2].
+(41) Commit 55ce11d, from a clean checkout with four threads: layout G of
+run cube_link-18 and a top placed again on its views; tx window only at
+the partition, met at FF; flat, the top's tx window meets at FF (+0.3 /
++2.3 ps) and misses at SS and TT, and shift-mode hold misses by 0.1 ps at
+SS on scan_out[2].
+(42) Release 1.9, commit 027525f, from a clean checkout with four threads:
+run signoff-20's layouts with an HB3xp67 chain-end delay at scan_out[2]
+from the top's ECO stage; every sign-off figure as in run signoff-20; flat,
+only the tx window misses, at SS and TT, and shift-mode hold meets (+5.8
+ps at SS).

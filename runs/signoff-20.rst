@@ -1,5 +1,5 @@
 =============================================================================
-Sign-off 20: release 1.9
+Sign-off 20: the fixed launch tree, first whole build
 =============================================================================
 
 1 What was run
@@ -110,6 +110,7 @@ FF at both levels. Flat timing misses shift-mode hold by 0.1 ps at SS on
 5 Decision
 ==========
 
-Kept as release 1.9 (tag ``v1.9`` on commit 55ce11d): the tx window met at
-FF at both levels again and no corner worse than in release 1.7, with the
-new flat shift-mode miss of ``scan_out[2]`` listed.
+Not kept as the release: the tx window was as run cube_link-18 measured,
+and the flat shift-mode miss of ``scan_out[2]`` was mended in the top's
+ECO stage, where such chain ends already take a longer delay cell of
+their own (commit 027525f, run signoff-21).

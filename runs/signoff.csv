@@ -21,7 +21,7 @@ cube_router,bench_request_flits_per_cycle,2
 cube_router,bench_response_flits_per_cycle,2
 cube_router,bench_response_latency_cycles,4
 cube_router,bench_token_return_cycles,3
-cube_router,cell_area_um2,5265.86
+cube_router,cell_area_um2,5265.89
 cube_router,core_area_um2,78499
 cube_router,die_area_um2,81334.8
 cube_router,excepted_endpoints,818
